@@ -32,9 +32,12 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# Drive and load at the ports. Timing views for the top are written without the
-# driving cell, which would otherwise be counted into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load at the ports. The timing views for the top are written with
+# slice_views set and without the driving cell, which write_timing_model would
+# count into every arc.
+if {![info exists slice_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budget, the same for every port and every copy. Each port has a register

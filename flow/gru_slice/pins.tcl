@@ -106,9 +106,10 @@ foreach group [list $beat $control $drain] {
 set tracks [pin_tracks M6 [expr {$::die_height / 2}] $::die_height 1]
 place_on_edge clk M6 east $tracks
 
-# Dense column: inputs south, outputs north on the same M5 tracks, over the west
-# macro and the first bank channel
+# Dense column: inputs south, outputs north on the same M5 tracks. On every
+# second track the 257 pins took 27 um of the edge, and global routing
+# overflowed below the output pins, so they take every sixth track.
 set dense_start 0.5
-set tracks [pin_tracks M5 $dense_start $::die_width 2]
+set tracks [pin_tracks M5 $dense_start $::die_width 6]
 place_on_edge [port_names dense_in_valid dense_in_data*] M5 south $tracks
 place_on_edge [port_names dense_out_valid dense_out_data*] M5 north $tracks

@@ -1,0 +1,8 @@
+# Slice global routing preparation
+
+# The stage reads the SDC that the flow wrote after the clock tree, whose port
+# delays name one register's clock pin. Read the constraints again, so that the
+# port budgets count from the mean arrival at this stage's parasitics and the
+# repair after global routing sees the same limits as sign-off.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
