@@ -23,6 +23,7 @@ module gru_drain_arbiter (
     logic [3:0][137:0]  head;
     logic [3:0]         grant;
     logic [1:0]         last;
+    logic [1:0]         candidate;
     logic               granted;
     logic [139:0]       selected;
     logic               out_valid;
@@ -98,8 +99,9 @@ module gru_drain_arbiter (
     always_comb begin
         grant = 4'b0000;
         for (int step = 4; step >= 1; step--) begin
-            if (pending[2'(int'(last) + step)] && !skid_valid) begin
-                grant = 4'b0001 << 2'(int'(last) + step);
+            candidate = last + 2'(step);
+            if (pending[candidate] && !skid_valid) begin
+                grant = 4'b0001 << candidate;
             end
         end
     end

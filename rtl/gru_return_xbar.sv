@@ -95,6 +95,7 @@ module gru_return_xbar (
         logic [3:0]        request;
         logic [3:0]        winner;
         logic [1:0]        last;
+        logic [1:0]        candidate;
         logic [1:0]        credit;
         logic              credit_return;
         logic              granted;
@@ -115,8 +116,9 @@ module gru_return_xbar (
         always_comb begin
             winner = 4'b0000;
             for (int step = 4; step >= 1; step--) begin
-                if (request[2'(int'(last) + step)] && credit != 2'd0) begin
-                    winner = 4'b0001 << 2'(int'(last) + step);
+                candidate = last + 2'(step);
+                if (request[candidate] && credit != 2'd0) begin
+                    winner = 4'b0001 << candidate;
                 end
             end
         end
