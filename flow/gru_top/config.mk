@@ -14,12 +14,16 @@ export SDC_FILE = flow/gru_top/flow_constraints.tcl
 export SLICE_VIEWS ?= build/gru_slice/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/gru_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/gru_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/gru_slice.gds
 
 # Corners
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gru_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gru_slice_fast.lib
+
+# Typical corner, read only when the views are written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gru_slice_typical.lib
 
 # Synthesis
 export ASAP7_USE_VT = LVT RVT
@@ -50,3 +54,26 @@ export POST_GLOBAL_PLACE_TCL = flow/gru_top/post_global_place.tcl
 export SCAN_CHAINS = clk 32 8 pclk 40 1
 export PLACE_DENSITY = 0.60
 export OR_SEED = 7
+
+# Clock tree. The hooks read the flow constraints again after the tree is
+# built, under their own name, since the flow has unset SDC_FILE by then.
+export TOP_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = flow/gru_top/pre_cts.tcl
+export POST_CTS_TCL = flow/gru_top/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl
+# The incremental route after the repair at global routing did not finish in
+# 18 minutes on the slice. The tree stage has repaired setup and hold, and what
+# routing leaves goes to the ECO stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Final report. The platform gives M8 and M9 no resistance, which stops the
+# drop analysis, so they get the extraction rules' figures.
+export PRE_FINAL_REPORT_TCL = flow/gru_top/pre_final_report.tcl

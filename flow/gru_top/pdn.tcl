@@ -12,16 +12,20 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set south [[$block findInst u_slice_sw] getBBox]
 set north [[$block findInst u_slice_nw] getBBox]
+set m8_width 1.6
+set m8_spacing 3.8
+set m8_pitch 10.8
 set m8_offset [expr {double([$south yMin] - [[$block getCoreArea] yMin]) / $dbu + 0.5}]
-set m8_sets [expr {int((double([$north yMax] - [$south yMin]) / $dbu - 1.0 - 12.4) / 21.6) + 1}]
+set m8_span [expr {double([$north yMax] - [$south yMin]) / $dbu - 1.0 - 2 * $m8_width - $m8_spacing}]
+set m8_sets [expr {int($m8_span / $m8_pitch) + 1}]
 
 # Spine rails, straps and the mesh over everything
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $m8_offset \
-  -number_of_straps $m8_sets
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset -number_of_straps $m8_sets
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

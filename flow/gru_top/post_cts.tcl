@@ -1,0 +1,158 @@
+# Top clock tree completion
+
+# The flow sources this file inside a procedure, so the names that the
+# procedures below share are global
+set ::block [ord::get_db_block]
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set root_net [[$::block findBTerm clk] getNet]
+
+proc add_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc add_buffer {name location input output} {
+    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Move the loads of a net behind a new buffer, and return the buffer's output net
+proc buffer_ahead {loads net name location} {
+    set output [add_clock_net net_$name]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    add_buffer $name $location $net $output
+    return $output
+}
+
+# Buffer the clock pin at the west edge, because the port's driver is weak
+set core [$::block getCoreArea]
+set port_box [lindex [[lindex [[$::block findBTerm clk] getBPins] 0] getBoxes] 0]
+set port_location [list [expr {[$core xMin] + $dbu}] [$port_box yMin]]
+set spine_loads [$root_net getITerms]
+set spine_location [[[lindex $spine_loads 0] getInst] getLocation]
+set root_net [buffer_ahead $spine_loads $root_net clkbuf_port $port_location]
+
+# Return the point at a given distance along the path that runs level from
+# one point, then upright to another
+proc along {from to distance} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set level [expr {abs($x1 - $x0)}]
+    if {$distance <= $level} {
+        return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+    }
+    set distance [expr {$distance - $level}]
+    return [list $x1 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+}
+
+# Feed the slices from the middle of the spine, with a driver there for each
+# slice and a buffer beside its clk pin. Repeaters at most 40 um apart keep
+# the branch buffer-bound like the spine's tree. Unrepeated, the wire made
+# the branch 0.75 times as fast at FF as at SS, against 0.59 for the spine, so
+# the two sides matched at SS missed by 83 ps at FF.
+set south [[$::block findInst u_slice_sw] getBBox]
+set north [[$::block findInst u_slice_nw] getBBox]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$south yMax] + [$north yMin]) / 2}]]
+set trunk_net [add_clock_net clknet_slice_trunk]
+set trunk [add_buffer clkbuf_slice_trunk $middle $root_net $trunk_net]
+set spacing [expr {40 * $dbu}]
+foreach pin $::slice_clock_pins {
+    set slice [$pin getInst]
+    set name [$slice getName]
+    set box [$slice getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        set end [list [expr {[$box xMax] + $dbu}] $pin_y]
+    } else {
+        set end [list [expr {[$box xMin] - 2 * $dbu}] $pin_y]
+    }
+    set length [expr {abs([lindex $end 0] - [lindex $middle 0]) + abs([lindex $end 1] - [lindex $middle 1])}]
+    set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set net [add_clock_net clknet_slice_${name}_0]
+    add_buffer clkbuf_slice_${name}_0 $middle $trunk_net $net
+    for {set index 1} {$index < $segments} {incr index} {
+        set location [along $middle $end [expr {$length * $index / $segments}]]
+        set next [add_clock_net clknet_slice_${name}_$index]
+        add_buffer clkbuf_slice_${name}_$index $location $net $next
+        set net $next
+    }
+    set leaf [add_clock_net clknet_slice_$name]
+    add_buffer clkbuf_slice_$name $end $net $leaf
+    $pin connect $leaf
+    utl::info FLW 972 "[$slice getName]/clk fed over [expr {$length / $dbu}] um with [expr {$segments + 1}] buffers."
+}
+
+# Return the mean arrival at a corner over the slice clk pins
+proc slice_pin_arrival {corner} {
+    set times {}
+    foreach pin $::slice_clock_pins {
+        set vertex [lindex [[sta::find_pin "[[$pin getInst] getName]/clk"] vertices] 0]
+        lappend times [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+    }
+    return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# Return, for each corner, how much later the slice port registers see the
+# clock than the spine's registers: slice pin arrival plus the slice's own
+# mean register arrival from its view, less the spine registers' mean
+proc lags {} {
+    estimate_parasitics -placement
+    set lags {}
+    foreach corner {slow fast} {
+        set channel [open $::env(SLICE_VIEWS)/gru_slice_$corner.insertion]
+        set insertion [string trim [read $channel]]
+        close $channel
+        set spine [mean_clock_arrival clk $corner]
+        set slices [expr {[slice_pin_arrival $corner] + $insertion}]
+        utl::info FLW 971 [format "%s: spine registers at %.1f ps, slice registers at %.1f ps." $corner $spine $slices]
+        dict set lags $corner [expr {$slices - $spine}]
+    }
+    return $lags
+}
+
+# Delay whichever side is early, one buffer at a time, while that brings the
+# worse corner closer
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set spine_net $root_net
+set slice_net $root_net
+set trunk_input [$trunk findITerm A]
+set delays 0
+set lags [lags]
+set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
+while {$delays < 16} {
+    if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
+        set spine_net [buffer_ahead $spine_loads $spine_net clkbuf_spine_delay_$delays $spine_location]
+    } else {
+        set slice_net [buffer_ahead [list $trunk_input] $slice_net clkbuf_slice_delay_$delays $middle]
+    }
+    incr delays
+    set next_lags [lags]
+    set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
+    if {$next_worst >= $worst} {
+        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays, at [format %.1f $next_worst] ps."
+        break
+    }
+    set lags $next_lags
+    set worst $next_worst
+}
+utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
+    $delays [dict get $lags slow] [dict get $lags fast]]
+detailed_placement
+
+# Time port budgets against the built tree, then repair
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+global_connect
