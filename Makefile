@@ -6,13 +6,18 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all test ci model-test bench bench-slice bench-top slice-early check-floorplan-slice \
-	top-place-ci check-floorplan-top top-early-ci picture clean
+	top-place-ci check-floorplan-top top-early-ci check-floorplan-slice-final \
+	check-floorplan-top-final handoff signoff picture clean
 
 all: test
 
-# Flow stages by level
+# Flow stages by level, and the project's own checks of their results
 include flow/slice.mk
 include flow/top.mk
+include flow/scan.mk
+include flow/targets.mk
+include flow/xcheck.mk
+include flow/flat.mk
 
 # Reference model
 model-test:
@@ -22,10 +27,10 @@ model-test:
 bench: bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) run signoff/gru_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/gru_slice.bench
+	$(SIGNOFF) run signoff/gru_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/gru_slice.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/gru_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/gru_top.bench
+	$(SIGNOFF) run signoff/gru_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/gru_top.bench
 
 test: model-test bench
 
@@ -47,9 +52,12 @@ check-floorplan-slice: slice-gpl
 # cells are legalized, so the check reads the detailed placement.
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
+# Its global placement is neither timing nor routability driven, which took
+# seven minutes in the full flow. The trial views carry no clock tree, so the
+# top's timing there says nothing in any case.
 top-place-ci:
 	$(MAKE) slice-views-trial SLICE_TRIAL_SOURCE=3_3_place_gp
-	$(MAKE) top-place
+	$(MAKE) top-place TOP_THREADS=8 TOP_FLOW_OPTIONS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
 check-floorplan-top:
 	CHECK_ODB=$(TOP_PLACED_ODB) $(TOP_FLOW) run \
@@ -61,6 +69,47 @@ top-early-ci:
 # Everything that CI runs, in two lanes side by side
 ci:
 	bash scripts/ci.sh
+
+# Floorplan and scan check of the routed levels
+check-floorplan-slice-final:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/scripts/check_floorplan.tcl \
+		CHECK_ODB=$(SLICE_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=check_floorplan_final
+
+check-floorplan-top-final:
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(TOP_FLOW) run \
+		RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, parasitics and
+# the constraints of each mode with their reference registers resolved
+HANDOFF = build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/gru_slice $(HANDOFF)/gru_top
+	cp $(SLICE_VIEWS)/gru_slice.lef $(SLICE_VIEWS)/gru_slice_*.lib $(SLICE_VIEWS)/gru_slice_*.insertion $(HANDOFF)/gru_slice/
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gru_slice/gru_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/gru_slice/gru_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/gru_slice/gru_slice.spef
+	cp $(TOP_VIEWS)/gru_top.lef $(TOP_VIEWS)/gru_top_*.lib $(TOP_VIEWS)/gru_top_*.insertion $(HANDOFF)/gru_top/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gru_top/gru_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gru_top/gru_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gru_top/gru_top.spef
+	for mode in func shift; do \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/write_sdc.tcl \
+			VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+			VIEW_SDC=$(SLICE_ROOT)/constraints/gru_slice_$$mode.sdc \
+			VIEW_OUTPUT=$(SLICE_ROOT)/$(HANDOFF)/gru_slice/gru_slice_$$mode.sdc \
+			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+		$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/write_sdc.tcl \
+			VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+			VIEW_SDC=constraints/gru_top_$$mode.sdc \
+			VIEW_OUTPUT=$(HANDOFF)/gru_top/gru_top_$$mode.sdc \
+			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+	done
+
+# Every level from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Layout pictures of the placed levels
 picture:

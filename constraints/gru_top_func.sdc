@@ -17,7 +17,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with top_views set and without the driving
+# cell, which the timing model would count into every arc.
+if {![info exists top_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Reference registers

@@ -193,3 +193,14 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - slice bench ``+test=heads`` (``control_clear_error`` in the cycle of a drop),
        ``+test=apb`` (``CLEAR_ERRORS`` during a stream of illegal beats, ``ERROR`` and
        ``DROP_COUNT`` compared in every read)
+   * - DR-20
+     - The round-robin loops of the return crossbar and the drain arbiter indexed their
+       request vectors with ``2'(int'(last) + step)``. A size cast keeps its operand's
+       signedness, so ports 2 and 3 became the indices -2 and -1, read as unknown. In
+       Icarus and in Yosys's reading of the RTL, return ports 2 and 3 and the drain buffers
+       of slices 2 and 3 were never granted. Verilator read the index as unsigned, so the
+       Verilator benches passed.
+     - high
+     - The index is an unsigned two-bit ``candidate`` (``last + 2'(step)``).
+     - ``make xcheck`` (``top-random``: ports 2 and 3 stalled after 6 beats before the fix)
+       and ``make latency-check``, both in Icarus

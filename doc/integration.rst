@@ -9,23 +9,33 @@ behaviour at the ports is in ``interface.rst``.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of ``gru_top`` from the routed database and writes them to
-``build/handoff/``. The Liberty models and the SDC are given for each corner and mode that
-sign-off uses.
+``make handoff`` copies the views of both levels from the routed databases to
+``build/handoff/gru_top/`` and ``build/handoff/gru_slice/``. The slice views are the ones the
+top was built on. Run ``make signoff`` first, which builds both levels and their views.
 
-=========== ================================= =================================================
-view        file                              contents
-=========== ================================= =================================================
-GDS         ``gru_top.gds``                   full layout, slices and macros merged
-LEF         ``gru_top.lef``                   abstract with pins, obstructions on M1 to M7 and
-                                              the M8 and M9 power pins
-Liberty     ``gru_top_<corner>.lib``          timing model for SS, TT and FF in mode ``func``
-netlist     ``gru_top.v``                     gate-level netlist with the slice netlists
-SPEF        ``gru_top_<corner>.spef``,        extracted parasitics of the top and the slice
-            ``gru_slice_<corner>.spef``
-SDC         ``gru_top_func.sdc``,             constraints of the two modes
-            ``gru_top_shift.sdc``
-=========== ================================= =================================================
+============= ================================= ===============================================
+view          file                              contents
+============= ================================= ===============================================
+GDS           ``gru_top.gds``                   full layout, with the slice layout merged
+LEF           ``gru_top.lef``                   abstract with pins and obstructions on every
+                                                layer that the layout uses
+Liberty       ``gru_top_<corner>.lib``          timing model for ``slow``, ``typical`` and
+                                                ``fast``, each written in a session of its own,
+                                                with the test inputs free, so it holds the arcs
+                                                of both modes
+insertion     ``gru_top_<corner>.insertion``    mean clock arrival at the registers, in ps,
+                                                midway between early and late
+netlist       ``gru_top.v``                     gate-level netlist, the slices as instances of
+                                                ``gru_slice`` (its netlist in ``gru_slice/``)
+SPEF          ``gru_top.spef``                  extracted parasitics of the top, one file for
+                                                every corner (the kit has one rule set)
+SDC           ``gru_top_func.sdc``,             constraints of the two modes, written from the
+              ``gru_top_shift.sdc``             routed database, so each port delay names its
+                                                reference register
+============= ================================= ===============================================
+
+The timing models are written without a driving cell on the inputs, which the model would
+otherwise count into every arc.
 
 The SRAM macros are modelled by the kit's abstract, typical-only ``fakeram_256x128`` views, so
 every figure that depends on them (read timing with a 10% derate, 3 mW per macro) is an
@@ -62,8 +72,9 @@ clock        mode ``func``           mode ``shift``
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the unit synchronizes every signal that
 crosses between them. The block was timed with 35 ps setup and 10 ps hold uncertainty. The
-``clk`` pin feeds the unit's own tree, which branches in the middle of the spine, and the
-Liberty model gives its insertion delay at each corner for you to balance at the chip level.
+``clk`` pin feeds the unit's own tree, which branches in the middle of the spine. The Liberty
+model gives its clock tree paths, and the ``.insertion`` file the mean register arrival at each
+corner, for you to balance at the chip level.
 
 ``rst_n`` and ``presetn`` are active low and may be asserted and released asynchronously. Hold
 each one low for at least 8 ``pclk`` cycles (80 ns) with both clocks running, whether you reset

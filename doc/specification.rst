@@ -381,6 +381,33 @@ Without this, a slice port register would lag the spine by about 105 ps at FF an
 paths from the south output buffers would miss hold. Flat timing at FF confirms the margin.
 ``pclk`` clocks only the register file and its half of the crossings.
 
+The trees are built as follows:
+
+================================= =============================================================
+level, branch                     construction
+================================= =============================================================
+slice registers and clock gates   the flow's tree builder, on a BUFx12 tree with clock wires
+                                  estimated on M5. The clock gates form its macro tree, which
+                                  it balances against the free registers.
+slice SRAM clock pins             taken off the net before the tree is built. Each then gets a
+                                  BUFx12 beside its pin, fed from the register tree one level
+                                  at a time higher until the pin arrives within 15 ps of the
+                                  registers' mean at SS.
+top ``clk`` pin                   a BUFx12 at the west end of the channel, because every port is
+                                  driven by a BUFx2.
+top slice branch                  the four slice ``clk`` pins are taken off the net before the
+                                  tree is built. A trunk buffer in the middle of the spine drives
+                                  four matched wires, each to a BUFx12 beside one slice's pin.
+top spine registers               the flow's tree builder, behind a chain of BUFx12 delay
+                                  buffers that is lengthened until the spine registers' mean
+                                  arrival at SS equals the slice pin arrival plus the slice's
+                                  own mean register arrival (the ``.insertion`` file written
+                                  beside each slice view).
+================================= =============================================================
+
+The slice's mean register arrival is measured the way the port budgets count it, midway
+between early and late arrival, over every register but the macros.
+
 In mode ``func`` a cycle of 1,250 ps leaves 1,215 ps after the 35 ps setup uncertainty. The
 return ports have 540 ps of input delay, which leaves about 675 ps from the pin to the skid
 buffer register, and every slice port path is register to register, so the slice budget is

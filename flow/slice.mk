@@ -18,7 +18,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" $(SLICE_FLOW_OPTIONS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
-	slice-abstract slice-views-trial slice-gpl slice-gpl-check slice-clean
+	slice-views slice-views-trial slice-gpl slice-gpl-check slice-clean
 
 slice-synth:
 	TMPDIR=/tmp $(SLICE_FLOW) synth
@@ -41,15 +41,21 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_FLOW) finish
 
-# Write the timing views one corner a session: with both corners loaded, the
-# fast view would get the slow clock-to-output
-slice-abstract: slice-final
+# Write the hand-off views of the routed slice, one corner a session. With
+# several corners loaded, the fast view got the slow clock-to-output. Each
+# view comes from the constraints without the driving cell, which the timing
+# model would count into every arc.
+SLICE_VIEW_CORNERS = slow fast typical
+
+slice-views: slice-final
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast typical; do \
-		$(SLICE_FLOW) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(SLICE_RESULTS)/gru_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
+	for corner in $(SLICE_VIEW_CORNERS); do \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/write_views.tcl \
+			VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) VIEW_SDC=$(SLICE_ROOT)/constraints/gru_slice_func.sdc \
+			VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(SLICE_RESULTS)/gru_slice.lef $(SLICE_VIEWS)/
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/gru_slice.gds
 
 # Write trial views of a placed slice for the top's placement. They carry
 # placement parasitics and an ideal clock, so the top's timing against them is

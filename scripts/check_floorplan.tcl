@@ -13,7 +13,7 @@ proc report {name passed figure} {
   }
 }
 
-# Run one check body, which returns {passed figure}; a check that cannot run fails
+# Run one check body, which returns {passed figure}. A check that cannot run fails.
 proc check {name body} {
   if {[catch {uplevel 1 $body} result]} {
     report $name 0 "could not run: $result"

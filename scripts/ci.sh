@@ -19,12 +19,14 @@ step() {
     return 1
 }
 
-# Function lane: model, benches and mutants of both levels
+# Function lane: model, benches with mutants and coverage, four-state and latency checks
 function_lane() {
     local status=0
     step model make model-test || status=1
     step bench_slice make bench-slice || status=1
     step bench_top make bench-top || status=1
+    step xcheck make xcheck || status=1
+    step latency make latency-check || status=1
     return $status
 }
 
