@@ -52,12 +52,13 @@ check-floorplan-slice: slice-gpl
 # cells are legalized, so the check reads the detailed placement.
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
-# Its global placement is neither timing nor routability driven, which took
-# seven minutes in the full flow. The trial views carry no clock tree, so the
-# top's timing there says nothing in any case.
+# Its global placement is not routability driven, which took seven minutes in
+# the full flow. It stays timing driven, because that step also takes out the
+# synthesis buffers between the tie cells and the scan outputs, which the
+# scan stitching expects.
 top-place-ci:
 	$(MAKE) slice-views-trial SLICE_TRIAL_SOURCE=3_3_place_gp
-	$(MAKE) top-place TOP_THREADS=8 TOP_FLOW_OPTIONS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+	$(MAKE) top-place TOP_THREADS=8 TOP_FLOW_OPTIONS="GPL_ROUTABILITY_DRIVEN=0"
 
 check-floorplan-top:
 	CHECK_ODB=$(TOP_PLACED_ODB) $(TOP_FLOW) run \

@@ -4,3 +4,8 @@ S2,gru_slice,be39131,detailed placement,+0.6,0,-7.8,,,9809,runs/s2_slice_placeme
 T1,gru_top,311693f,detailed placement,-934.8 (trial slice views; spine register to register +130.7),-556183,-932.3 (trial views),,,5938 (spine cells),runs/t1_top_placement.rst
 S3,gru_slice,417449a,clock tree (trial),-185.9,-17116,-370.6,,,,runs/t2_top_placement_cts_views.rst
 T2,gru_top,417449a,detailed placement,+38.7,0,-46.9 (before the top's clock tree),,,5862 (spine cells),runs/t2_top_placement_cts_views.rst
+S4,gru_slice,77d6550 + hooks of 3234698,clock tree,,,-55.0 (before repair),,,,runs/s4_slice_clock_tree.rst
+S5,gru_slice,77d6550 + hooks of 3234698,global route (failed),,,,69 (GRT-0116),,,runs/s4_slice_clock_tree.rst
+S6,gru_slice,f85ccb3,GDS,-14.8 (sign-off SS),-98.6,-7.0 (sign-off FF),0,0 (router),10265,runs/s6_slice_routed.rst
+T3,gru_top,f85ccb3,detailed placement,+59.5,0,-47.0 (before the tree),,,78643,runs/t3_top_clock_tree.rst
+T4,gru_top,f85ccb3,clock tree (failed),,,-60.9 (RSZ-0060 after 7317 hold buffers),,,,runs/t3_top_clock_tree.rst

@@ -39,3 +39,15 @@ load_ff = 4
 module = "gru_drain_engine"
 text = ["default: begin"]
 reason = "the state register is reset to START and every transition names one of the six states, so the two spare codes of its three bits are never entered"
+
+# Scan flip-flops are swapped in after synthesis and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop after synthesis and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition port is wired the same way at the top; the slice has no reset synchronizer, so nothing inside reads test_mode"

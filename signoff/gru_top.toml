@@ -48,3 +48,10 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+
+# Scan flip-flops are swapped in after synthesis and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop after synthesis and stitches the chains after global placement"

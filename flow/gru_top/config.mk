@@ -70,6 +70,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl
 # 18 minutes on the slice. The tree stage has repaired setup and hold, and what
 # routing leaves goes to the ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The hold buffers on the 1,568 return-port inputs crowd the south edge under
+# the spine, and global routing still had 3,300 overflows there after ten
+# rounds. Route through it and bound detailed routing, so that the first pass
+# reaches GDS and sign-off counts what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 12
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -139,7 +139,8 @@ while {$delays < 16} {
     set next_lags [lags]
     set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
     if {$next_worst >= $worst} {
-        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays, at [format %.1f $next_worst] ps."
+        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
+        set lags $next_lags
         break
     }
     set lags $next_lags
