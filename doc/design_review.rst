@@ -204,3 +204,22 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The index is an unsigned two-bit ``candidate`` (``last + 2'(step)``).
      - ``make xcheck`` (``top-random``: ports 2 and 3 stalled after 6 beats before the fix)
        and ``make latency-check``, both in Icarus
+   * - DR-21
+     - The slice clock branch of the top was matched to the spine's tree at SS only. Its long
+       unrepeated wires made it 0.75 times as late at FF as at SS, against 0.59 for the
+       buffer-bound spine tree, so the slice registers saw the clock 83 ps after the spine's
+       at FF, and hold repair ran out of buffers on the dense inputs of the south slices.
+     - high
+     - The branch has repeaters at most 40 um apart, and the delay chain is set for the worse
+       of SS and FF.
+     - runs T4 and T5 (``runs/t3_top_clock_tree.rst``); flat timing at FF once the top is
+       routed
+   * - DR-22
+     - The return ports' minimum input delay is 0 from the spine registers' mean clock
+       arrival, but their skid registers sit on clock-gate branches up to 70 ps later. Hold
+       repair put thousands of buffers on the 1,568 port inputs, and global routing
+       overflowed at the south edge under the spine.
+     - high
+     - open: the skid registers' clock gates are to be clocked earlier than the spine's mean
+       (they launch only into the crossbar), before the top is routed
+     - runs T5 and T6 (``runs/t3_top_clock_tree.rst``)

@@ -2,7 +2,7 @@ Integration
 ===========
 
 The chip carries one Gismondine-GRU for each vector core, 16 in all. You integrate
-``gru_top`` as a hard macro of about 320 um x 340 um in ASAP7 that routes signals up to M7 and
+``gru_top`` as a hard macro of 314.000 um x 364.920 um in ASAP7 that routes signals up to M7 and
 carries its own power mesh on M8 and M9. This chapter gives what you need around it. The
 behaviour at the ports is in ``interface.rst``.
 

@@ -321,6 +321,10 @@ beat, drain, control, status,  spine side                 M4 and M6
 clock, reset, test
 ============================== ========================== ========================
 
+The 257 pins of each dense port take every sixth M5 track clear of the power straps, from
+x = 0.77 um to 82.42 um. On every second track they took 27 um, and global routing
+overflowed in the gcells below the output pins (run S5).
+
 Each copy is placed so that its pins fall on the top's tracks on every pin layer, mirrored or
 not. For an MY copy, its x origin plus the slice width must be 0.024 um modulo 0.048 um (the M5
 pitch and offset), and every y origin must suit the M4 (0.048 um) and M6 (0.064 um) pitches.

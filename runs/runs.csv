@@ -9,3 +9,5 @@ S5,gru_slice,77d6550 + hooks of 3234698,global route (failed),,,,69 (GRT-0116),,
 S6,gru_slice,f85ccb3,GDS,-14.8 (sign-off SS),-98.6,-7.0 (sign-off FF),0,0 (router),10265,runs/s6_slice_routed.rst
 T3,gru_top,f85ccb3,detailed placement,+59.5,0,-47.0 (before the tree),,,78643,runs/t3_top_clock_tree.rst
 T4,gru_top,f85ccb3,clock tree (failed),,,-60.9 (RSZ-0060 after 7317 hold buffers),,,,runs/t3_top_clock_tree.rst
+T5,gru_top,f85ccb3,clock tree; global route stopped,+6.4 (placement RC),,-6.3 (placement RC),"4182 gcells after 5 rounds, 3300 after 10",,,runs/t3_top_clock_tree.rst
+T6,gru_top,2dc2424,global route (failed),,,,3610 gcells (GRT-0116 at the incremental route),,,runs/t3_top_clock_tree.rst

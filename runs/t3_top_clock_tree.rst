@@ -59,3 +59,92 @@ slice registers against spine    -120 ps      -3 ps        -3 ps
 
 The slice register figures add the assumed 330 ps. The flow reads the real figure from the
 ``.insertion`` file written beside each routed slice view.
+
+T3 to T5: the tree in the flow
+------------------------------
+
+The top was placed again (T3) on views of the slice's tree stage, after a first placement on
+views of its global placement had shown -954.1 ps of false insertion again, as in T1. On the
+tree stage's views it placed with +59.5 ps of setup slack and -47.0 ps of hold slack before
+any tree.
+
+T4 built the branch with unrepeated wires against an estimate of the slice's insertion (344 ps
+at SS from placement parasitics). The hold repair stopped after 7,317 buffers:
+
+::
+
+    final |       0 |    7317 |            0 |    +0.7% | -60.869 | -26504.154 | u_slice_sw/dense_in_data[101]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+At FF the slice registers saw the clock 83 ps after the spine's, although the two sides had
+been matched at SS. The unrepeated branch wires made the slice pins 0.75 times as late at FF as
+at SS, against 0.59 for the buffer-bound spine tree, so a match at one corner missed at the
+other. The branch now has repeaters at most 40 um apart, the delay chain is lengthened while
+it brings the worse of the two corners closer, and the repair may add buffers up to 60% of the
+instance count.
+
+T5 used the routed slice's views (mean register arrival 298.4 ps at SS and 181.7 ps at FF):
+
+::
+
+    [INFO FLW-0972] u_slice_sw/clk fed over 140 um with 5 buffers.
+    [INFO FLW-0971] slow: spine registers at 565.4 ps, slice registers at 574.1 ps.
+    [INFO FLW-0971] fast: spine registers at 351.3 ps, slice registers at 361.6 ps.
+    [INFO FLW-0971] slow: spine registers at 587.5 ps, slice registers at 574.1 ps.
+    [INFO FLW-0971] fast: spine registers at 364.7 ps, slice registers at 361.6 ps.
+    [INFO FLW-0973] The last delay buffer brought the corners no closer; it stays, at 13.5 ps.
+    [INFO RSZ-0046] Found 8837 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14855 hold buffers.
+
+The seventh delay buffer stays in, so the slice registers see the clock 13.4 ps before the
+spine's at SS and 3.1 ps before at FF. After the tree stage's repair, setup slack was +6.4 ps
+and hold slack -6.3 ps (placement parasitics).
+
+The worst hold endpoints before repair were the return ports' skid registers, 69.5 ps short:
+the ports' minimum input delay is 0 from the spine registers' mean arrival, and the skid
+registers sit on gated branches that see the clock later than that mean. The hold buffers
+were not counted by kind, but global routing then overflowed at the south edge under the
+return ports, and every congested gcell there names return-port nets:
+
+::
+
+    congestion-5.rpt   4182 congested gcells, 1,454 of them in x 100-120 um, y 0-20 um
+    congestion-10.rpt  3300 congested gcells; nets ret0_beat to ret3_beat in 6,822 entries
+
+Open after these runs: clock the return ports' skid registers earlier than the spine's mean
+(they only launch into the crossbar), and stitch scan chains within a clock gate's branch, so
+that hold repair needs far fewer buffers at the edge and on scan hops.
+
+T6: global routing through the congestion
+-----------------------------------------
+
+The next run let global routing finish with congestion (``-allow_congestion``, ten rounds) and
+bounded detailed routing to twelve rounds. Pin access took 327 s and the first route 1,532 s,
+and 3,610 gcells stayed congested. The flow then stopped at its incremental route after the
+power recovery step, which it runs even with the repair after global routing skipped, and
+which has no ``-allow_congestion``:
+
+::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Took 1532 seconds: global_route ... -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top therefore has no routed database yet. Routing through 3,600 congested gcells would
+not have given a usable layout in any case: the congestion has to be removed at its cause,
+the hold buffers on the return-port inputs (see T5), before the top is routed again.
+
+================================ =========== =========== ===========
+figure                           T3          T5          T6
+================================ =========== =========== ===========
+stage reached                    placement   tree        global route (failed)
+setup slack, SS                  +59.5 ps    +6.4 ps     (not reported)
+hold slack                       -47.0 ps    -6.3 ps     (not reported)
+hold buffers                     0           14,855      14,855
+congested gcells                             4,182 (5    3,610 (10
+                                             rounds)     rounds)
+================================ =========== =========== ===========
+
+T3 and T5 figures are the flow's own, with placement parasitics and ideal clocks before the
+tree.

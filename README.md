@@ -8,74 +8,102 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top after detailed placement, run T2](doc/images/gru_top_placed.png)
+![gru_top after detailed placement, run T3](doc/images/gru_top_placed.png)
 
-*`gru_top` after detailed placement (run T2): four slice copies, R0 in the west column and MY
-in the east, the spine up the middle, the return ports on the south edge under it. Written by
-`make picture` (scripts/layout_picture.tcl), which also draws the slice
-(doc/images/gru_slice_placed.png).*
+*`gru_top` after detailed placement (run T3): four slice copies, R0 in the west column and MY
+in the east, the spine up the middle with its M5 straps, the return ports on the south edge
+under it and each column's dense-vector pins above and below it. The routed slice (run S6)
+is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 
 ## Status
 
-Each figure names its run. runs/runs.csv gives each run's commit: S1 and S2 at be39131, T1 at
-311693f, S3 and T2 at 417449a, and the bench figures at the commit of this README. The design is **not signed
-off**: nothing has been routed yet, and `signoff run` has been run only for its lock, design,
-bench, mutants and early groups.
+The design is **not signed off**. Both levels have been through the whole flow once, and
+`signoff run` has been run whole on the routed slice; its misses stand in
+`signoff/pending`. Each figure names its run; runs/runs.csv gives each run's commit (S6 and
+the top's runs at f85ccb3; RTL frozen at 72a953d).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, placed, slice | 1.25 ns, WNS >= -62 ps at placement | +0.6 ps setup, TNS 0 | S2 |
-| core clock at SS, placed, top | 1.25 ns, WNS >= -62 ps at placement | +38.7 ps setup, TNS 0, on views of a slice with a trial clock tree (-934.8 ps on views without one) | T2 (T1) |
+| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -14.8 ps, 17 endpoints (TT +154 ps, FF +220 ps) | S6 |
+| hold, slice, routed (sign-off) | >= 0 at every corner | -7.0 ps at FF (22 endpoints), -4.5 ps at SS (1) | S6 |
+| core clock at SS, top | 1.25 ns | not routed; +6.4 ps after the tree, placement parasitics | T5 |
+| hold, top | >= 0 at every corner | not routed; -6.3 ps after the tree and 14,855 hold buffers | T5 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
-| slice cells at first synthesis | about 26,000 (limit 78,000) | 31,363 with `BANKS = 2` | S1 |
-| spine cells | about 16,000 (limit 48,000) | 21,535 (yosys, ABC) | S1 |
-| slice starting utilization | 54% | 54.1% | S2 |
-| SLVT share, slice | at most 35% | 23.4% after placement | S2 |
-| channel between slices | at most 12 um | 10.596 um | T1 |
-| top outline | slightly taller than wide | 314.000 x 364.920 um | T1 |
-| floorplan and scan targets | scripts/check_floorplan.tcl | every check passes at both levels | T1, CI |
-| latency, return port to slice port | 4 cycles | 2 cycles when the slice is free (RTL assertion) | bench |
-| latency, slice port to committed sum | 15 cycles | 14 cycles (RTL assertion) | bench |
-| setup, hold at SS and FF after routing, both modes | no violation | not run | |
-| static IR drop | 1% slice, 2% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| latency, return port to slice port | 4 cycles | 3 (2 with the beat in its slot) | `make latency-check` |
+| latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
+| slice cells at first synthesis | about 26,000 (limit 78,000) | 31,359 with `BANKS = 2` | S6 |
+| slice starting utilization | 54% | 54.1% | S6 |
+| SLVT share, slice | at most 35% | 22.3% | S6 |
+| SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T5 |
+| channel between slices | at most 12 um | 10.596 um | T3 |
+| static IR drop, slice | 1% | 0.65% | S6 |
+| static IR drop, top | 2% | not run (no routed top) | |
+| port register skew, slice | 62.5 ps | 75.5 ps (one of 809 registers) | S6 |
+| clock pin slew, slice | 60 ps at TT | 30.1 ps | S6 |
+| DRC, LVS, routing, slice | clean | clean | S6 |
+| DRC, LVS, routing, top | clean | not routed: global routing left 3,610 congested gcells under the return ports | T6 |
+| no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist); top 41 of 41 (netlist after the tree, with the final slice netlist) | S6, T5 |
+| flat timing, both levels | no miss | not run: the top has no extracted parasitics yet | |
 
 Closed:
-- Specification, interface, review table (DR-1 to DR-19) and the bit-exact reference model.
-- Full RTL at both levels. Both benches pass every run in `signoff run --only lock,design,bench`.
-- Mutants pass at both levels: slice 28 of 30 (18 of 20 in control logic), top 26 of 30
-  (16 of 20). Coverage, measured but not yet in CI: slice 100% of lines and branches, top
-  100% of lines and 98.7% of branches.
-- Slice flow through detailed placement at 1.25 ns, with scan flops, eight chains and clock
-  gates. The top meets 1.25 ns at placement on views of the slice with a trial clock tree.
+- RTL freeze at commit 72a953d. Both benches pass every run, and coverage (slice 100% of lines
+  and branches, top 100% of lines and 98.7% of branches) and mutants run in CI.
+- The slice: routed to GDS with DRC, LVS, routing, IR drop, power, gate simulation, crossings
+  and constraints clean in sign-off (S6).
+- Own checks: `make xcheck` (four-state reset and latency), `make scan-check-slice` and
+  `scan-check-top`, `make check-targets-*`, `make check-ir-split`, `make flat-timing`, each
+  seen to fail on a bad input.
 
-Open (also in signoff/pending where `signoff` judges them):
+Open:
+- Slice sign-off misses (signoff/pending): setup -14.8 ps at SS, hold -7.0 ps at FF, 33 slew
+  misses, eight unbuffered scan ports and one port register 13 ps outside the skew limit. No
+  timing repair has run after routing; the next step is a scripted ECO on the routed slice.
+- The top has no routed database (T5, T6). After its tree, the hold repair put 14,855 buffers
+  in, and global routing overflowed at the south edge under the 1,568 return-port inputs,
+  whose skid registers see the clock up to 70 ps after the spine's mean while the ports'
+  minimum input delay counts from that mean. The next run clocks those registers two levels
+  earlier in the tree; the top then needs routing, `signoff run`, its own checks and flat
+  timing. Its tree itself is built: the slice registers see the clock within 13.4 ps of the
+  spine's at SS and 3.1 ps at FF (flow's figures, placement parasitics).
+- The slice port budget has not been revised yet: that needs the first flat timing with
+  extracted parasitics of both levels.
+- In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
+  at 1. The flat timing script holds the scan enable at the flip-flops instead; the sign-off
+  command times those registers itself.
+- The spine's eight `clk` scan chains hold about 1,245 flip-flops each, against 465 in each
+  slice chain, so a pattern shifts 2.7 times longer than balanced chains would need.
+- Scan chains are stitched by location across clock gates, and each hop between two gated
+  branches needs hold buffers (part of the slice's 1,229 and of the top's 14,855).
 - Three top branches are not covered: the command hold waiting on a busy crossing, the drain
   engine waiting on a busy pipeline at the top, and `test_mode` in the reset synchronizer.
-- The slice's clock tree is a trial (S3): setup -186 ps and 4,532 hold misses after the stock
-  tree step. The top's placement (T2) uses views of it.
-- Clock trees, routing, GDS and every sign-off check after placement, at both levels.
-- Slice views are written from constraints that still set a driving cell, which the hand-off
-  views must not.
-- Flat timing across both levels, the revision of the slice port budget, and the own checks of
-  the requirements (scan shift simulation, four-state simulation, IR split, skew).
 
 ## Using the repository
 
 The project needs these installed tools: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator and
-Python 3. Nothing else is downloaded.
+OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys, Verilator,
+Icarus Verilog 13 and Python 3. Nothing else is downloaded.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, both benches with mutants, the slice through global placement and the top through detailed placement on trial slice views, each with `check_placed.tcl` (slice), `check_floorplan.tcl` and `signoff run --early` |
+| `make ci` | the test command of CI: model tests, both benches with mutants and coverage, the four-state and latency checks, the slice through global placement and the top through detailed placement on trial slice views, each with `check_placed.tcl` (slice), `check_floorplan.tcl` and `signoff run --early` |
 | `make test` | model tests and both benches |
-| `make slice-place` | the slice from RTL to detailed placement under build/gru_slice |
-| `make top-place` | the top from RTL to detailed placement under build/gru_top |
+| `make slice-views` | the slice from RTL to GDS and its views, one corner a session, under build/gru_slice |
+| `make top-final` | the top from RTL to GDS on the slice views, under build/gru_top |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks (scripts/signoff.sh) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make xcheck`, `make latency-check` | four-state reset simulation and latency measurement in Icarus |
+| `make scan-check-slice`, `make scan-check-top` | a pattern shifted through every chain of the final netlists |
+| `make flat-timing` | both final netlists with each copy's parasitics, every mode and corner, and each slice port's worst slack over the four copies |
+| `make check-targets-slice`, `make check-targets-top`, `make check-ir-split` | SLVT share, clock arrival and alignment, and the two levels' IR drop together |
 | `make picture` | the layout pictures in doc/images |
 
-CI (`.ci/run`) took 47 minutes in its last clean-clone run here: the benches and mutants run beside the
-slice flow, and the top's flow follows the slice's global placement.
+The flow's stages start from the last database whose inputs have not changed. A fresh
+checkout dates every file anew, so `make signoff` first dates back each file whose content is
+the one recorded when build/ was last completed (scripts/input_stamps.sh).
+
+CI (`.ci/run`) took 47 minutes in its last complete clean-clone run here; see below for the
+current figure.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
