@@ -220,6 +220,8 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        repair put thousands of buffers on the 1,568 port inputs, and global routing
        overflowed at the south edge under the spine.
      - high
-     - open: the skid registers' clock gates are to be clocked earlier than the spine's mean
-       (they launch only into the crossbar), before the top is routed
-     - runs T5 and T6 (``runs/t3_top_clock_tree.rst``)
+     - The skid registers' clock gates are clocked two levels up the tree, ahead of the
+       spine's mean, since they launch only into the crossbar. The hold moves to their scan
+       hops inside the spine; stitching the chains within a branch is still open.
+     - runs T5 to T7 (``runs/t3_top_clock_tree.rst``): 3,610 congested gcells before, 67
+       after

@@ -148,3 +148,37 @@ congested gcells                             4,182 (5    3,610 (10
 
 T3 and T5 figures are the flow's own, with placement parasitics and ideal clocks before the
 tree.
+
+T7: the skid registers clocked earlier
+--------------------------------------
+
+``post_cts.tcl`` now moves the clock pins of the eight skid clock gates of the return ports
+two levels up the clock gates' tree, onto its root net:
+
+::
+
+    [INFO FLW-0975] u_return_xbar.g_port\[0\].u_first_gate.u_icg/CLK moved up 2 levels, onto clknet_0_clk.
+    [INFO RSZ-0046] Found 9986 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14233 hold buffers.
+    Took 632 seconds: global_route ... -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
+
+The hold repair needed about as many buffers, because the hold moved to the scan hops out of
+the skid registers (the worst endpoint before repair became an ``SI`` pin of the crossbar, at
+-87.3 ps). But those buffers now sit inside the spine, and global routing left 67 congested
+gcells instead of 3,610, all where the channels meet the spine (x 100 to 120 um and 180 to
+200 um, y 180 to 220 um). After the tree stage's repair the flow read -23.3 ps of setup slack
+(on ``u_slice_se/scan_in[7]``) and -19.6 ps of hold slack, worse than T5; the ECO stage is to
+take these.
+
+================================ ============ ============
+figure                           T5           T7
+================================ ============ ============
+hold endpoints before repair     8,837        9,986
+hold buffers                     14,855       14,233
+setup / hold slack after repair  +6.4/-6.3 ps -23.3/-19.6 ps
+congested gcells after 10 rounds 3,300        66
+================================ ============ ============
+
+The flow stopped again at the incremental route after power recovery (GRT-0116), now on the
+67 gcells. ``pre_global_route.tcl`` therefore lets the incremental routes finish with
+congestion as the first route does, so that detailed routing takes the last overflows.

@@ -150,6 +150,28 @@ utl::info FLW 974 [format "%d delay buffers; slice registers later than the spin
     $delays [dict get $lags slow] [dict get $lags fast]]
 detailed_placement
 
+# Clock the return ports' skid registers ahead of the spine's mean, two levels
+# up the clock gates' tree. Their data comes straight from the ports, whose
+# minimum input delay counts from that mean, and they launch only into the
+# crossbar. On their own branch, the repair put so many hold buffers on the
+# 1,568 port inputs that the south edge could not be routed.
+foreach inst [$::block getInsts] {
+    if {![string match {u_return_xbar.g_port*_gate.u_icg} [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+    }
+    utl::info FLW 975 "[$inst getName]/CLK moved up $level levels, onto [[$clock_pin getNet] getName]."
+}
+
 # Time port budgets against the built tree, then repair
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
