@@ -12,3 +12,4 @@ T4,gru_top,f85ccb3,clock tree (failed),,,-60.9 (RSZ-0060 after 7317 hold buffers
 T5,gru_top,f85ccb3,clock tree; global route stopped,+6.4 (placement RC),,-6.3 (placement RC),"4182 gcells after 5 rounds, 3300 after 10",,,runs/t3_top_clock_tree.rst
 T6,gru_top,2dc2424,global route (failed),,,,3610 gcells (GRT-0116 at the incremental route),,,runs/t3_top_clock_tree.rst
 T7,gru_top,cc1618f,clock tree; global route (failed),-23.3 (placement RC),,-19.6 (placement RC),67 gcells (GRT-0116 at the incremental route),,,runs/t3_top_clock_tree.rst
+T8,gru_top,d0d0197,global route (failed),,,,67 gcells (EST-0005 after the incremental route),,,runs/t3_top_clock_tree.rst

@@ -182,3 +182,24 @@ congested gcells after 10 rounds 3,300        66
 The flow stopped again at the incremental route after power recovery (GRT-0116), now on the
 67 gcells. ``pre_global_route.tcl`` therefore lets the incremental routes finish with
 congestion as the first route does, so that detailed routing takes the last overflows.
+
+T8: past the incremental route
+------------------------------
+
+With the incremental routes allowed to finish with congestion, the flow got past the route
+after power recovery and stopped one step later:
+
+::
+
+    Took 697 seconds: global_route ... -allow_congestion
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The parasitic estimate refuses the routing left by an incremental route that ends congested.
+The top is still not routed. The way on is to remove the last 67 overflows at their cause
+rather than to route through them. That cause has not been looked at yet; the gcells lie where
+the channels meet the spine (x 100 to 120 um and 180 to 200 um, y 180 to 220 um), where the
+west channel carries the APB, test and clock pins and the slices' spine-side pins face the
+spine.

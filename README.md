@@ -20,14 +20,14 @@ is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 The design is **not signed off**. Both levels have been through the whole flow once, and
 `signoff run` has been run whole on the routed slice; its misses stand in
 `signoff/pending`. Each figure names its run; runs/runs.csv gives each run's commit (S6 and
-the top's runs at f85ccb3; RTL frozen at 72a953d).
+the top's runs at the commits listed there; RTL frozen at 72a953d).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -14.8 ps, 17 endpoints (TT +154 ps, FF +220 ps) | S6 |
 | hold, slice, routed (sign-off) | >= 0 at every corner | -7.0 ps at FF (22 endpoints), -4.5 ps at SS (1) | S6 |
-| core clock at SS, top | 1.25 ns | not routed; +6.4 ps after the tree, placement parasitics | T5 |
-| hold, top | >= 0 at every corner | not routed; -6.3 ps after the tree and 14,855 hold buffers | T5 |
+| core clock at SS, top | 1.25 ns | not routed; -23.3 ps after the tree, placement parasitics | T7 |
+| hold, top | >= 0 at every corner | not routed; -19.6 ps after the tree and 14,233 hold buffers | T7 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 (2 with the beat in its slot) | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
@@ -41,7 +41,7 @@ the top's runs at f85ccb3; RTL frozen at 72a953d).
 | port register skew, slice | 62.5 ps | 75.5 ps (one of 809 registers) | S6 |
 | clock pin slew, slice | 60 ps at TT | 30.1 ps | S6 |
 | DRC, LVS, routing, slice | clean | clean | S6 |
-| DRC, LVS, routing, top | clean | not routed: global routing left 3,610 congested gcells under the return ports | T6 |
+| DRC, LVS, routing, top | clean | not routed: global routing leaves 67 congested gcells where the channels meet the spine | T7, T8 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
 | scan shift through every chain | every chain | slice 8 of 8 (final netlist); top 41 of 41 (netlist after the tree, with the final slice netlist) | S6, T5 |
 | flat timing, both levels | no miss | not run: the top has no extracted parasitics yet | |
@@ -59,13 +59,15 @@ Open:
 - Slice sign-off misses (signoff/pending): setup -14.8 ps at SS, hold -7.0 ps at FF, 33 slew
   misses, eight unbuffered scan ports and one port register 13 ps outside the skew limit. No
   timing repair has run after routing; the next step is a scripted ECO on the routed slice.
-- The top has no routed database (T5, T6). After its tree, the hold repair put 14,855 buffers
-  in, and global routing overflowed at the south edge under the 1,568 return-port inputs,
-  whose skid registers see the clock up to 70 ps after the spine's mean while the ports'
-  minimum input delay counts from that mean. The next run clocks those registers two levels
-  earlier in the tree; the top then needs routing, `signoff run`, its own checks and flat
-  timing. Its tree itself is built: the slice registers see the clock within 13.4 ps of the
-  spine's at SS and 3.1 ps at FF (flow's figures, placement parasitics).
+- The top has no routed database (runs T5 to T8). Its tree is built: the slice registers see
+  the clock within 13.4 ps of the spine's at SS and 3.1 ps at FF (flow's figures, placement
+  parasitics). Hold repair then puts about 14,000 buffers in. With the return ports' skid
+  registers on their own clock-gate branches, global routing overflowed at the south edge
+  under the 1,568 port inputs (3,610 congested gcells, T6). With those registers clocked two
+  levels earlier, 67 congested gcells remain where the channels meet the spine (T7), and the
+  flow stops at its parasitic estimate after an incremental route that ends congested (T8).
+  The top then needs routing, `signoff run`, its own checks, flat timing and its hand-off
+  views.
 - The slice port budget has not been revised yet: that needs the first flat timing with
   extracted parasitics of both levels.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
@@ -74,7 +76,7 @@ Open:
 - The spine's eight `clk` scan chains hold about 1,245 flip-flops each, against 465 in each
   slice chain, so a pattern shifts 2.7 times longer than balanced chains would need.
 - Scan chains are stitched by location across clock gates, and each hop between two gated
-  branches needs hold buffers (part of the slice's 1,229 and of the top's 14,855).
+  branches needs hold buffers (part of the slice's 1,229 and of the top's 14,233).
 - Three top branches are not covered: the command hold waiting on a busy crossing, the drain
   engine waiting on a busy pipeline at the top, and `test_mode` in the reset synchronizer.
 
