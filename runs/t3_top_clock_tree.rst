@@ -199,7 +199,9 @@ after power recovery and stopped one step later:
 
 The parasitic estimate refuses the routing left by an incremental route that ends congested.
 The top is still not routed. The way on is to remove the last 67 overflows at their cause
-rather than to route through them. That cause has not been looked at yet; the gcells lie where
-the channels meet the spine (x 100 to 120 um and 180 to 200 um, y 180 to 220 um), where the
-west channel carries the APB, test and clock pins and the slices' spine-side pins face the
-spine.
+rather than to route through them. All 67 are horizontal, on the spine's edges beside the
+north slices (x 118 um and 190 um, y 180 to 224 um). The nets they name are the north slices'
+``beat_data`` bits, the crossbar's output buffers that drive them and the clock leaves of the
+crossbar entries. The 394 beat pins sit on every second M4 track, low on each slice's spine
+side, so about 38 um of edge takes every beat bit; spreading them, as the dense pins were in
+S5, is the first thing to try.
