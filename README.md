@@ -41,7 +41,7 @@ the top's runs at the commits listed there; RTL frozen at 72a953d).
 | port register skew, slice | 62.5 ps | 75.5 ps (one of 809 registers) | S6 |
 | clock pin slew, slice | 60 ps at TT | 30.1 ps | S6 |
 | DRC, LVS, routing, slice | clean | clean | S6 |
-| DRC, LVS, routing, top | clean | not routed: global routing leaves 67 congested gcells where the channels meet the spine | T7, T8 |
+| DRC, LVS, routing, top | clean | not routed: global routing leaves 67 congested gcells beside the north slices' beat pins | T7, T8 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
 | scan shift through every chain | every chain | slice 8 of 8 (final netlist); top 41 of 41 (netlist after the tree, with the final slice netlist) | S6, T5 |
 | flat timing, both levels | no miss | not run: the top has no extracted parasitics yet | |
@@ -64,8 +64,9 @@ Open:
   parasitics). Hold repair then puts about 14,000 buffers in. With the return ports' skid
   registers on their own clock-gate branches, global routing overflowed at the south edge
   under the 1,568 port inputs (3,610 congested gcells, T6). With those registers clocked two
-  levels earlier, 67 congested gcells remain where the channels meet the spine (T7), and the
-  flow stops at its parasitic estimate after an incremental route that ends congested (T8).
+  levels earlier, 67 congested gcells remain on the spine's edges beside the north slices'
+  beat pins, 394 of them on every second M4 track (T7), and the flow stops at its parasitic
+  estimate after an incremental route that ends congested (T8).
   The top then needs routing, `signoff run`, its own checks, flat timing and its hand-off
   views.
 - The slice port budget has not been revised yet: that needs the first flat timing with
