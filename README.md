@@ -17,9 +17,9 @@ is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 
 ## Status
 
-The design is **not signed off**. Both levels have been through the whole flow once, and
-`signoff run` has been run whole on the routed slice; its misses stand in
-`signoff/pending`. Each figure names its run; runs/runs.csv gives each run's commit (S6 and
+The design is **not signed off**. The slice has been through the whole flow to GDS, and
+`signoff run` has been run whole on it; its misses stand in `signoff/pending`. The top has
+been through its clock tree, and its global routing is not yet clean. Each figure names its run; runs/runs.csv gives each run's commit (S6 and
 the top's runs at the commits listed there; RTL frozen at 72a953d).
 
 | target | limit | measured | run |
@@ -49,8 +49,8 @@ the top's runs at the commits listed there; RTL frozen at 72a953d).
 Closed:
 - RTL freeze at commit 72a953d. Both benches pass every run, and coverage (slice 100% of lines
   and branches, top 100% of lines and 98.7% of branches) and mutants run in CI.
-- The slice: routed to GDS with DRC, LVS, routing, IR drop, power, gate simulation, crossings
-  and constraints clean in sign-off (S6).
+- The slice: routed to GDS with DRC, LVS, routing, IR drop, power, gate simulation,
+  equivalence, crossings and constraints clean in sign-off (S6).
 - Own checks: `make xcheck` (four-state reset and latency), `make scan-check-slice` and
   `scan-check-top`, `make check-targets-*`, `make check-ir-split`, `make flat-timing`, each
   seen to fail on a bad input.
