@@ -105,10 +105,11 @@ The flow's stages start from the last database whose inputs have not changed. A 
 checkout dates every file anew, so `make signoff` first dates back each file whose content is
 the one recorded when build/ was last completed (scripts/input_stamps.sh).
 
-CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 2dc2424 ("ci: 11 passed,
-0 failed") in 41 minutes, with other flow runs on the machine. The benches with mutants and
-coverage take about 20 minutes and the top's placement on trial slice views about 28, so the
-top lane sets the time; CI aims at 20 minutes and is not there yet.
+CI (`.ci/run`) passed in a clean clone with an empty HOME at commit d0d0197 ("ci: 11 passed,
+0 failed") in 44 minutes, with other flow runs on the machine. The benches with mutants and
+coverage take about 20 minutes, and the top's lane (the slice through global placement, then
+the top's placement on trial slice views) about 43, so the top lane sets the time. CI aims at
+20 minutes and is not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
