@@ -1,0 +1,223 @@
+# Scan chain order by clock leaf, after the clock tree is built
+
+# The chains were stitched by location before the tree existed, so a chain
+# passes from one leaf net to another wherever its path crosses a leaf's
+# cluster, and every such hop sees the skew between two leaves in shift mode.
+# With a leaf's registers kept together, only one hop a leaf remains between
+# leaves. Each chain keeps its flip-flops; within it, the registers of one leaf
+# net go together, in the order they had, and the leaves follow one another in
+# the mean order of their registers along the chain. A chain still ends on no
+# synchronizer's first stage.
+#
+# With SCAN_RESTITCH_BUCKET set (ps), leaves are first sorted by their clock
+# arrival at the fast corner, latest first, in steps of that size, so that a
+# hop between two leaves whose arrivals differ by more than a step runs from
+# the later leaf to the earlier one, which costs setup margin in shift mode
+# instead of hold. This needs the clock arrival procedures of the sign-off
+# constraints helper and propagated clocks.
+
+set ::restitch_block [ord::get_db_block]
+
+# Return the scan flip-flops of chain index from its scan_in port to its end.
+# Buffers may stand between a flip-flop and the next scan input, or a port.
+# Also returns the net that feeds each flip-flop's scan input, the pin or port
+# that the last flip-flop's output reaches first on the way to scan_out, and
+# that output's net.
+proc restitch_chain {index} {
+    set in_port [$::restitch_block findBTerm "scan_in\[$index\]"]
+    set out_port [$::restitch_block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        utl::error FLW 940 "Scan ports of chain $index not found."
+    }
+    set net [$in_port getNet]
+    set flops {}
+    set feeds [dict create]
+    set visited [dict create]
+    set last_net ""
+    set end ""
+    while {1} {
+        # Search forward through buffers for the next scan input or the port;
+        # each entry is a net and the first pin taken from the starting net
+        set queue [list [list $net ""]]
+        set found ""
+        for {set depth 0} {$depth <= 8 && $found eq "" && [llength $queue]} {incr depth} {
+            set following {}
+            foreach entry $queue {
+                lassign $entry here first
+                if {[lsearch [$here getBTerms] $out_port] >= 0} {
+                    set found [list port $here $first]
+                    break
+                }
+                foreach iterm [$here getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                        set found [list flop $here $inst]
+                        break
+                    }
+                    if {[string match BUF* $master]} {
+                        set output [[$inst findITerm Y] getNet]
+                        if {$output ne "NULL"} {
+                            lappend following [list $output [expr {$first eq "" ? $iterm : $first}]]
+                        }
+                    }
+                }
+                if {$found ne ""} {
+                    break
+                }
+            }
+            set queue $following
+        }
+        if {$found eq ""} {
+            break
+        }
+        lassign $found kind here item
+        if {$kind eq "port"} {
+            if {![llength $flops]} {
+                break
+            }
+            set end [expr {$item eq "" ? $out_port : $item}]
+            return [list $flops $feeds $last_net $end]
+        }
+        if {[dict exists $visited [$item getName]]} {
+            utl::error FLW 942 "Scan chain $index loops at [$item getName]."
+        }
+        dict set visited [$item getName] 1
+        dict set feeds [$item getName] $here
+        lappend flops $item
+        set net [[$item findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 943 "Scan flip-flop [$item getName] drives no net."
+        }
+        set last_net $net
+    }
+    utl::error FLW 944 "Scan chain $index does not reach scan_out\[$index\]."
+}
+
+# Remove buffers whose output drives nothing any more
+proc restitch_sweep {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[llength [$net getBTerms]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        incr removed [restitch_sweep [list $upstream]]
+    }
+    return $removed
+}
+
+# Return a leaf register's clock arrival at the fast corner in ps, or nothing
+# where the flow's timing sees no clock edge there
+proc restitch_arrival {flop} {
+    set vertex [lindex [[sta::find_pin "[$flop getName]/CLK"] vertices] 0]
+    set latest {}
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        if {[dict exists $corners fast]} {
+            set time [sta::time_sta_ui [dict get $corners fast]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    return $latest
+}
+
+set restitch_bucket [expr {[info exists ::env(SCAN_RESTITCH_BUCKET)] ? $::env(SCAN_RESTITCH_BUCKET) : 0}]
+if {$restitch_bucket > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+set restitch_hops_before 0
+set restitch_hops_after 0
+set restitch_swept 0
+set restitch_untimed 0
+foreach {clock first count} $::env(SCAN_CHAINS) {
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lassign [restitch_chain $index] flops feeds last_net end
+        # The net that each flip-flop's output feeds the next scan input with
+        set outputs [dict create]
+        foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
+            dict set outputs [$flop getName] [dict get $feeds [$successor getName]]
+        }
+        dict set outputs [[lindex $flops end] getName] $last_net
+        set start_net [dict get $feeds [[lindex $flops 0] getName]]
+        # Mean position of each leaf net's registers along the chain
+        set sum [dict create]
+        set members [dict create]
+        set position 0
+        set previous_leaf ""
+        foreach flop $flops {
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            dict incr sum $leaf $position
+            dict lappend members $leaf $flop
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr restitch_hops_before
+            }
+            set previous_leaf $leaf
+            incr position
+        }
+        set keys {}
+        dict for {leaf total} $sum {
+            set bucket 0
+            if {$restitch_bucket > 0} {
+                set arrival [restitch_arrival [lindex [dict get $members $leaf] 0]]
+                if {$arrival eq ""} {
+                    incr restitch_untimed
+                } else {
+                    set bucket [expr {-int(floor($arrival / $restitch_bucket))}]
+                }
+            }
+            lappend keys [list $bucket [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
+        }
+        set ordered {}
+        foreach key [lsort -integer -index 0 [lsort -real -index 1 $keys]] {
+            lappend ordered {*}[dict get $members [lindex $key 2]]
+        }
+        # No chain ends on a synchronizer's first stage
+        if {[string match *stage_first* [[lindex $ordered end] getName]] && [llength $ordered] > 1} {
+            set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+        }
+        if {[llength $ordered] != [llength $flops]} {
+            utl::error FLW 945 "Scan chain $index lost flip-flops in reordering."
+        }
+        # Reconnect the scan inputs in the new order, then the chain's end
+        set net $start_net
+        set previous_leaf ""
+        foreach flop $ordered {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $net
+            set net [dict get $outputs [$flop getName]]
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr restitch_hops_after
+            }
+            set previous_leaf $leaf
+        }
+        set last_output [[[lindex $ordered end] findITerm QN] getNet]
+        if {$last_output ne $last_net} {
+            $end disconnect
+            $end connect $last_output
+        }
+        incr restitch_swept [restitch_sweep [dict values $outputs]]
+        utl::info FLW 946 "Scan chain $index: [llength $ordered] flip-flops on [dict size $members] leaf nets."
+    }
+}
+utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after; $restitch_swept unloaded buffers removed; $restitch_untimed leaves without a clock arrival go last in their chains."
