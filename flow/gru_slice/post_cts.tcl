@@ -115,6 +115,10 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
+# Keep each clock leaf's registers together in its scan chain, so that few
+# shift hops cross from one leaf to another (before the hold repair)
+source $::env(SHARED_FLOW_DIR)/scan_restitch.tcl
+
 # Time port budgets against the built tree, then repair
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)

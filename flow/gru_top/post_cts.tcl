@@ -172,6 +172,10 @@ foreach inst [$::block getInsts] {
     utl::info FLW 975 "[$inst getName]/CLK moved up $level levels, onto [[$clock_pin getNet] getName]."
 }
 
+# Keep each clock leaf's registers together in its scan chain, so that few
+# shift hops cross from one leaf to another (before the hold repair)
+source flow/scripts/scan_restitch.tcl
+
 # Time port budgets against the built tree, then repair
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
