@@ -8,13 +8,6 @@
 # net go together, in the order they had, and the leaves follow one another in
 # the mean order of their registers along the chain. A chain still ends on no
 # synchronizer's first stage.
-#
-# With SCAN_RESTITCH_BUCKET set (ps), leaves are first sorted by their clock
-# arrival at the fast corner, latest first, in steps of that size, so that a
-# hop between two leaves whose arrivals differ by more than a step runs from
-# the later leaf to the earlier one, which costs setup margin in shift mode
-# instead of hold. This needs the clock arrival procedures of the sign-off
-# constraints helper and propagated clocks.
 
 set ::restitch_block [ord::get_db_block]
 
@@ -123,31 +116,9 @@ proc restitch_sweep {nets} {
     return $removed
 }
 
-# Return a leaf register's clock arrival at the fast corner in ps, or nothing
-# where the flow's timing sees no clock edge there
-proc restitch_arrival {flop} {
-    set vertex [lindex [[sta::find_pin "[$flop getName]/CLK"] vertices] 0]
-    set latest {}
-    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-        if {[dict exists $corners fast]} {
-            set time [sta::time_sta_ui [dict get $corners fast]]
-            if {$latest eq "" || $time > $latest} {
-                set latest $time
-            }
-        }
-    }
-    return $latest
-}
-
-set restitch_bucket [expr {[info exists ::env(SCAN_RESTITCH_BUCKET)] ? $::env(SCAN_RESTITCH_BUCKET) : 0}]
-if {$restitch_bucket > 0} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
 set restitch_hops_before 0
 set restitch_hops_after 0
 set restitch_swept 0
-set restitch_untimed 0
 foreach {clock first count} $::env(SCAN_CHAINS) {
     for {set index $first} {$index < $first + $count} {incr index} {
         lassign [restitch_chain $index] flops feeds last_net end
@@ -175,20 +146,11 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         }
         set keys {}
         dict for {leaf total} $sum {
-            set bucket 0
-            if {$restitch_bucket > 0} {
-                set arrival [restitch_arrival [lindex [dict get $members $leaf] 0]]
-                if {$arrival eq ""} {
-                    incr restitch_untimed
-                } else {
-                    set bucket [expr {-int(floor($arrival / $restitch_bucket))}]
-                }
-            }
-            lappend keys [list $bucket [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
+            lappend keys [list [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
         }
         set ordered {}
-        foreach key [lsort -integer -index 0 [lsort -real -index 1 $keys]] {
-            lappend ordered {*}[dict get $members [lindex $key 2]]
+        foreach key [lsort -real -index 0 $keys] {
+            lappend ordered {*}[dict get $members [lindex $key 1]]
         }
         # No chain ends on a synchronizer's first stage
         if {[string match *stage_first* [[lindex $ordered end] getName]] && [llength $ordered] > 1} {
@@ -220,4 +182,4 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         utl::info FLW 946 "Scan chain $index: [llength $ordered] flip-flops on [dict size $members] leaf nets."
     }
 }
-utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after; $restitch_swept unloaded buffers removed; $restitch_untimed leaves without a clock arrival go last in their chains."
+utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after; $restitch_swept unloaded buffers removed."
