@@ -13,3 +13,5 @@ T5,gru_top,f85ccb3,clock tree; global route stopped,+6.4 (placement RC),,-6.3 (p
 T6,gru_top,2dc2424,global route (failed),,,,3610 gcells (GRT-0116 at the incremental route),,,runs/t3_top_clock_tree.rst
 T7,gru_top,cc1618f,clock tree; global route (failed),-23.3 (placement RC),,-19.6 (placement RC),67 gcells (GRT-0116 at the incremental route),,,runs/t3_top_clock_tree.rst
 T8,gru_top,d0d0197,global route (failed),,,,67 gcells (EST-0005 after the incremental route),,,runs/t3_top_clock_tree.rst
+T9,gru_top,8da9f85,clock tree (scratch; T7's placement),-23.3 (placement RC),,+10.0 after repair (placement RC),,,,runs/t9_top_scan_order.rst
+T9b,gru_top,8da9f85,clock tree (scratch; T7's placement),+4.0 (placement RC),,+10.0 after repair (placement RC),,,,runs/t9_top_scan_order.rst
