@@ -90,17 +90,34 @@ proc place_on_edge {names layer edge coordinates} {
     utl::info FLW 903 "Placed [llength $names] pins on $layer at the $edge edge."
 }
 
-# Spine side: beat pins lowest, control, status and test next, drain above them
+# Spine side: beat pins lowest, control, status and test next, drain above them.
+# On every second track the 394 beat pins took 38 um of the edge, and the top's
+# global routing overflowed horizontally in the spine beside them. On every
+# fourth track the drain pins rose beside the SRAM band, and detailed routing
+# kept 12 shorts between their wires and the macro's edge (run S7). Every
+# third track keeps the whole group below the band.
 set beat [port_names beat_valid beat_ready beat_data*]
 set control [port_names control_* status_* rst_n test_mode scan_en scan_in* scan_out*]
 set drain [port_names drain_valid drain_credit drain_word* drain_data*]
 set group_gap 1.0
 set next_low 2.0
-foreach group [list $beat $control $drain] {
-    set tracks [pin_tracks M4 $next_low $::die_height 2]
+foreach group [list $beat $control $drain] step {3 2 2} {
+    set tracks [pin_tracks M4 $next_low $::die_height $step]
     place_on_edge $group M4 east $tracks
     set next_low [expr {[lindex $tracks [expr {[llength $group] - 1}]] + $group_gap}]
 }
+
+# The SRAM band sits against the north edge (macros.tcl); the spine-side pins
+# keep 2 um below it, clear of the macros' halo
+set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+set core_top [ord::dbu_to_microns [[$::pin_block getCoreArea] yMax]]
+set band_bottom [expr {floor(($core_top - $macro_height) / 2.16 + 1e-6) * 2.16}]
+if {$next_low - $group_gap > $band_bottom - 2.0} {
+    utl::error FLW 904 [format "Spine-side pins reach %.3f um, within 2 um of the SRAM band at %.3f um." \
+        [expr {$next_low - $group_gap}] $band_bottom]
+}
+utl::info FLW 905 [format "Spine-side pins end at %.3f um, below the SRAM band at %.3f um." \
+    [expr {$next_low - $group_gap}] $band_bottom]
 
 # Clock on the spine side at mid height, on M6
 set tracks [pin_tracks M6 [expr {$::die_height / 2}] $::die_height 1]

@@ -65,6 +65,50 @@ proc output_net {iterm} {
     return $net
 }
 
+# Put a buffer between a scan port and the chain, unless one stands there.
+# The flow buffers the ports before the chains exist, so stitching would join
+# some chain ends to a port net directly.
+proc buffer_scan_port {port} {
+    set net [$port getNet]
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins $iterm
+    }
+    if {$input} {
+        if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+            return 0
+        }
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [llength $pins] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    set name [string map {[ _ ] _} [$port getName]]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $::block $master "scan_port_buffer_$name"]
+    set inner [odb::dbNet_create $::block "scan_port_net_$name"]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {$input} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$port getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
 # Collect the scan flip-flops of each clock with their placed centres
 set flops {}
 foreach inst [$::block getInsts] {
@@ -115,3 +159,14 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         utl::info FLW 933 "Scan chain $index on $clock: [expr {$high - $low + 1}] flip-flops."
     }
 }
+
+# Buffer the scan ports
+set buffered 0
+foreach {clock first count} $::env(SCAN_CHAINS) {
+    for {set index $first} {$index < $first + $count} {incr index} {
+        foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+            incr buffered [buffer_scan_port [$::block findBTerm $name]]
+        }
+    }
+}
+utl::info FLW 935 "Buffered $buffered scan ports."
