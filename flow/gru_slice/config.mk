@@ -87,6 +87,17 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
+# Repair on the routed database, before the filler cells (flow/scripts/eco.tcl).
+# The routed slice of run S6 missed setup by 14.8 ps, hold by 7.0 ps and the
+# slew limit at 33 pins, all against parasitics that the tree stage's repair
+# could only estimate. Flat timing reads hold inside a block 4 to 6 ps worse
+# than the block alone, hence a hold margin of 6 ps here.
+export PRE_FILLCELL_TCL = $(SHARED_FLOW_DIR)/eco.tcl
+export ECO_SDC = $(SLICE_SDC)
+export ECO_HOLD_MARGIN = 6
+export ECO_ROUNDS = 3
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+
 # Run
 export NUM_CORES ?= 4
 export OR_SEED = 7

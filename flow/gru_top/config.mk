@@ -70,15 +70,23 @@ export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl
 # 18 minutes on the slice. The tree stage has repaired setup and hold, and what
 # routing leaves goes to the ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The hold buffers on the 1,568 return-port inputs crowd the south edge under
-# the spine, and global routing still had 3,300 overflows there after ten
-# rounds. Route through it and bound detailed routing, so that the first pass
-# reaches GDS and sign-off counts what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 12
+# Global routing finishes even with congestion, so that a run reaches GDS and
+# sign-off counts what is left (T6 to T8 overflowed beside the return ports and
+# then the north beat pins; with the scan chains ordered by clock leaf and the
+# slice's beat pins spread, the trial T10 routed in 25 seconds without).
+# Detailed routing is bounded at 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 30
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Repair on the routed database, before the filler cells (flow/scripts/eco.tcl)
+export PRE_FILLCELL_TCL = flow/scripts/eco.tcl
+export ECO_SDC = $(TOP_SDC)
+export ECO_HOLD_MARGIN = 6
+export ECO_ROUNDS = 3
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 
 # Final report. The platform gives M8 and M9 no resistance, which stops the
 # drop analysis, so they get the extraction rules' figures.

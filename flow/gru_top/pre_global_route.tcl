@@ -17,3 +17,11 @@ if {[info commands ::global_route_checked] eq ""} {
         ::global_route_checked {*}$args
     }
 }
+
+# The platform reserves a quarter of every routing layer. Run T10 left 10
+# gcells over capacity, all horizontal, on the spine's east edge beside the
+# north-east slice's beat pins (x 199 um, y 197 to 231 um), naming beat_data
+# bits and the crossbar's output nets. M4 to M7 keep 15% in reserve instead,
+# which gives the horizontal layers above the cells' own M2 about an eighth
+# more room; M2 and M3 keep the platform's reserve for pin access.
+set_global_routing_layer_adjustment M4-M7 0.15
