@@ -222,6 +222,36 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - high
      - The skid registers' clock gates are clocked two levels up the tree, ahead of the
        spine's mean, since they launch only into the crossbar. The hold moves to their scan
-       hops inside the spine; stitching the chains within a branch is still open.
+       hops inside the spine; after the tree each chain keeps a clock leaf's registers
+       together (DR-23).
      - runs T5 to T7 (``runs/t3_top_clock_tree.rst``): 3,610 congested gcells before, 67
        after
+   * - DR-23
+     - Scan chains stitched by location before the tree pass from one clock leaf to another
+       wherever they cross a leaf's cluster. Each such hop sees the skew between two leaves
+       in shift mode, and on gated branches that skew reached 87 ps: the top's tree stage
+       found 9,986 hold endpoints, mostly crossbar scan inputs, and inserted 14,233 buffers.
+     - high
+     - After the tree and before the hold repair, ``scan_restitch.tcl`` keeps each leaf's
+       registers together in their chain, leaves in their mean position along it.
+     - run T9 (``runs/t9_top_scan_order.rst``): hops 7,676 to 1,401, hold buffers 14,233 to
+       8,114; the scan shift simulation of each final netlist
+   * - DR-24
+     - The slice's 394 beat pins took 38 um of its spine side on every second M4 track, and
+       the top's global route overflowed horizontally in the spine beside the north slices'
+       pins (67 gcells). Spread to every fourth track, the group reached the SRAM band and
+       12 drain pin wires shorted against the macro's edge.
+     - medium
+     - Beat pins on every third track, which ends the group 12 um below the band; the pin
+       script stops if the group comes within 2 um of it.
+     - runs T7, S7 and T10 (``runs/s7_slice_pins_eco.rst``); FLW-0904 seen to stop at 95.2 um
+   * - DR-25
+     - The slice's last repair ran at the tree stage on placement parasitics; routed, it
+       missed setup by 14.8 ps, hold by 7.0 ps, the slew limit at 33 pins and eight scan
+       ports had no buffer (S6).
+     - medium
+     - The stitcher buffers the scan ports. A scripted ECO stage on the routed database
+       (``flow/scripts/eco.tcl``) repairs against the extracted wires at both corners and
+       routes again; its new route broke the deck in S8, so it is off (``ECO=1`` runs it)
+       and the routed slice's setup and hold misses are open.
+     - runs S8 and S9 (``runs/s7_slice_pins_eco.rst``) and their sign-off runs

@@ -325,6 +325,13 @@ The 257 pins of each dense port take every sixth M5 track clear of the power str
 x = 0.77 um to 82.42 um. On every second track they took 27 um, and global routing
 overflowed in the gcells below the output pins (run S5).
 
+On the spine side the 394 beat pins take every third M4 track from y = 2.0 um, then the
+control, status and test pins and the drain pins every second track, ending at 76.38 um, 12 um
+below the SRAM band (88.56 um). On every second track the beat pins took 38 um, and the top's
+global routing overflowed in the spine beside them (run T7); on every fourth track the drain
+pins reached the band and 12 of their wires shorted against a macro's edge (run S7). The pin
+script stops if the group comes within 2 um of the band.
+
 Each copy is placed so that its pins fall on the top's tracks on every pin layer, mirrored or
 not. For an MY copy, its x origin plus the slice width must be 0.024 um modulo 0.048 um (the M5
 pitch and offset), and every y origin must suit the M4 (0.048 um) and M6 (0.064 um) pitches.

@@ -92,7 +92,14 @@ export MAX_ROUTING_LAYER = M6
 # slew limit at 33 pins, all against parasitics that the tree stage's repair
 # could only estimate. Flat timing reads hold inside a block 4 to 6 ps worse
 # than the block alone, hence a hold margin of 6 ps here.
+# The stage is off: in run S8 its new route ended with 0 violations in the
+# router's own count, but sign-off then found 3,400 routing-rule and 12,500
+# deck violations (corner spacing on M2 to M4, V1 enclosure by M2), against
+# none after the flow's own route stage in S6. Set ECO=1 to run it.
+ECO ?= 0
+ifeq ($(ECO),1)
 export PRE_FILLCELL_TCL = $(SHARED_FLOW_DIR)/eco.tcl
+endif
 export ECO_SDC = $(SLICE_SDC)
 export ECO_HOLD_MARGIN = 6
 export ECO_ROUNDS = 3

@@ -82,7 +82,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Repair on the routed database, before the filler cells (flow/scripts/eco.tcl)
+# The stage is off: in run S8 its new route ended with 0 violations in the
+# router's own count, but sign-off then found 3,400 routing-rule and 12,500
+# deck violations (corner spacing on M2 to M4, V1 enclosure by M2), against
+# none after the flow's own route stage in S6. Set ECO=1 to run it.
+ECO ?= 0
+ifeq ($(ECO),1)
 export PRE_FILLCELL_TCL = flow/scripts/eco.tcl
+endif
 export ECO_SDC = $(TOP_SDC)
 export ECO_HOLD_MARGIN = 6
 export ECO_ROUNDS = 3

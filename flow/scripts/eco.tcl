@@ -46,12 +46,17 @@ set_propagated_clock [all_clocks]
 eco_extract 5_eco_before
 eco_report "Routed"
 
+# The repair's cell swaps call back into the global router, which crashed
+# (signal 11 in GlobalRouter::addDirtyNet) unless an incremental session was
+# open, so one is opened and closed around the repair
 set instances_before [llength [$block getInsts]]
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement
+global_route -end_incremental -allow_congestion
 utl::info FLW 1405 "[expr {[llength [$block getInsts]] - $instances_before}] instances added by the repair."
 
 # Route every signal net again, as the flow's route stage does

@@ -12,72 +12,82 @@ placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
 *`gru_top` after detailed placement (run T3): four slice copies, R0 in the west column and MY
 in the east, the spine up the middle with its M5 straps, the return ports on the south edge
-under it and each column's dense-vector pins above and below it. The routed slice (run S6)
+under it and each column's dense-vector pins above and below it. The routed slice (run S9)
 is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 
 ## Status
 
-The design is **not signed off**. The slice has been through the whole flow to GDS, and
-`signoff run` has been run whole on it; its misses stand in `signoff/pending`. The top has
-been through its clock tree, and its global routing is not yet clean. Each figure names its run; runs/runs.csv gives each run's commit (S6 and
-the top's runs at the commits listed there; RTL frozen at 72a953d).
+The design is **not signed off**. The slice has been through the whole flow to GDS again
+(run S9) and `signoff run` has been run whole on it; its misses stand in `signoff/pending`.
+The top has been placed, its clock tree built and its global route finished without
+overflow (run T10); its detailed route had not finished when these figures were taken, so the
+top has no GDS, no sign-off run and no flat timing yet. Each figure names its run;
+runs/runs.csv gives each run's commit (RTL frozen at 72a953d).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -14.8 ps, 17 endpoints (TT +154 ps, FF +220 ps) | S6 |
-| hold, slice, routed (sign-off) | >= 0 at every corner | -7.0 ps at FF (22 endpoints), -4.5 ps at SS (1) | S6 |
-| core clock at SS, top | 1.25 ns | not routed; -23.3 ps after the tree, placement parasitics | T7 |
-| hold, top | >= 0 at every corner | not routed; -19.6 ps after the tree and 14,233 hold buffers | T7 |
+| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -55.1 ps, 20 of 7,991 endpoints (-663 ps in all); no repair after routing | S9 |
+| hold, slice, routed (sign-off) | >= 0 at every corner | -13.3 ps at FF (301 endpoints), -11.2 ps at TT, -10.5 ps at SS | S9 |
+| core clock at SS, top | 1.25 ns | not routed; +0.4 ps after the tree, placement parasitics | T10 |
+| hold, top | >= 0 at every corner | not routed; +10.0 ps (the flow's margin) after the tree and 8,459 hold buffers | T10 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 (2 with the beat in its slot) | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
 | slice cells at first synthesis | about 26,000 (limit 78,000) | 31,359 with `BANKS = 2` | S6 |
 | slice starting utilization | 54% | 54.1% | S6 |
-| SLVT share, slice | at most 35% | 22.3% | S6 |
+| SLVT share, slice | at most 35% | 24.0% | S9 |
 | SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T5 |
 | channel between slices | at most 12 um | 10.596 um | T3 |
-| static IR drop, slice | 1% | 0.65% | S6 |
+| static IR drop, slice | 1% | 0.64% (VDD), 0.42% (VSS) | S9 |
 | static IR drop, top | 2% | not run (no routed top) | |
-| port register skew, slice | 62.5 ps | 75.5 ps (one of 809 registers) | S6 |
-| clock pin slew, slice | 60 ps at TT | 30.1 ps | S6 |
-| DRC, LVS, routing, slice | clean | clean | S6 |
-| DRC, LVS, routing, top | clean | not routed: global routing leaves 67 congested gcells beside the north slices' beat pins | T7, T8 |
+| port register skew, slice | 62.5 ps | 29.7 ps at SS | S9 |
+| clock pin slew, slice | 60 ps at TT | 25.1 ps | S9 |
+| power, slice | (reported) | 27.97 mW at TT, workload `test=hazard` | S9 |
+| DRC, LVS, routing, slice | clean | clean | S9 |
+| DRC, LVS, routing, top | clean | not routed; global route without overflow | T10 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
-| scan shift through every chain | every chain | slice 8 of 8 (final netlist); top 41 of 41 (netlist after the tree, with the final slice netlist) | S6, T5 |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S9); top 41 of 41 (netlist after the tree, T5) | S9, T5 |
 | flat timing, both levels | no miss | not run: the top has no extracted parasitics yet | |
 
 Closed:
 - RTL freeze at commit 72a953d. Both benches pass every run, and coverage (slice 100% of lines
   and branches, top 100% of lines and 98.7% of branches) and mutants run in CI.
-- The slice: routed to GDS with DRC, LVS, routing, IR drop, power, gate simulation,
-  equivalence, crossings and constraints clean in sign-off (S6).
+- Top global routing without overflow (T10). The overflow of T5 to T8 is gone: each scan
+  chain keeps a clock leaf's registers together after the tree (hold buffers 14,233 to
+  8,114 in T9), and the slice's beat pins take every third M4 track (S8).
+- Slice scan ports are buffered (sign-off's `port_buffers` passes, S8 and S9).
 - Own checks: `make xcheck` (four-state reset and latency), `make scan-check-slice` and
   `scan-check-top`, `make check-targets-*`, `make check-ir-split`, `make flat-timing`, each
   seen to fail on a bad input.
 
 Open:
-- Slice sign-off misses (signoff/pending): setup -14.8 ps at SS, hold -7.0 ps at FF, 33 slew
-  misses, eight unbuffered scan ports and one port register 13 ps outside the skew limit. No
-  timing repair has run after routing; the next step is a scripted ECO on the routed slice.
-- The top has no routed database (runs T5 to T8). Its tree is built: the slice registers see
-  the clock within 13.4 ps of the spine's at SS and 3.1 ps at FF (flow's figures, placement
-  parasitics). Hold repair then puts about 14,000 buffers in. With the return ports' skid
-  registers on their own clock-gate branches, global routing overflowed at the south edge
-  under the 1,568 port inputs (3,610 congested gcells, T6). With those registers clocked two
-  levels earlier, 67 congested gcells remain on the spine's edges beside the north slices'
-  beat pins, 394 of them on every second M4 track (T7), and the flow stops at its parasitic
-  estimate after an incremental route that ends congested (T8).
-  The top then needs routing, `signoff run`, its own checks, flat timing and its hand-off
-  views.
-- The slice port budget has not been revised yet: that needs the first flat timing with
-  extracted parasitics of both levels.
+- Slice sign-off misses (signoff/pending, run S9): setup -55.1 ps at SS (20 endpoints, the bank
+  adder's first stage after the lane registers) and hold -13.3 ps at FF (301 endpoints, the
+  dense column's input registers), in both modes. The routed slice has had no repair since
+  its tree stage. S6 read -14.8 ps and -7.0 ps on the same logic with the beat pins on every
+  second track; the sign-off command's `record` check flags the setup slack and cell area
+  against S6's recorded figures, which have not been recorded again. The scan port buffers,
+  the slew limit and the port skew, open in S6, now pass.
+- The ECO stage on the routed database (`flow/scripts/eco.tcl`, `make ... ECO=1`) repairs
+  hold, slew and the scan port buffers (S8), but its new route broke the deck: sign-off found
+  12,500 DRC and 3,400 routing-rule violations, and 5 M2 wire ends 6 nm short in the GDS,
+  where the flow's own route stage leaves none. It is off until that is understood
+  (runs/s7_slice_pins_eco.rst).
+- The top's detailed route (T10) was still converging when these figures were taken (21,166
+  violations after its first round, 3,642 after its fourth); then the top needs its GDS,
+  `signoff run`, its own checks, flat timing, the slice port budget revision and its hand-off
+  views. T10 was placed on views that joined S8's abstract to S6's timing views, and its tree
+  was balanced against S6's mean register arrival (298.4 ps at SS, 181.7 ps at FF); S9's is
+  294.7 ps and 177.0 ps, so the slice registers see the clock about 4 ps earlier than the
+  tree assumed. `make signoff` builds the top on the final views in order.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
   at 1. The flat timing script holds the scan enable at the flip-flops instead; the sign-off
   command times those registers itself.
 - The spine's eight `clk` scan chains hold about 1,245 flip-flops each, against 465 in each
   slice chain, so a pattern shifts 2.7 times longer than balanced chains would need.
-- Scan chains are stitched by location across clock gates, and each hop between two gated
-  branches needs hold buffers (part of the slice's 1,229 and of the top's 14,233).
+- The top's scan ports all sit on the west edge, as the plan sets, so the east slices' chains
+  cross the die: `u_slice_se/scan_in[7]` was the worst setup endpoint after the tree in T7
+  and T9 (-23.3 ps).
 - Three top branches are not covered: the command hold waiting on a busy crossing, the drain
   engine waiting on a busy pipeline at the top, and `test_mode` in the reset synchronizer.
 
@@ -105,11 +115,12 @@ The flow's stages start from the last database whose inputs have not changed. A 
 checkout dates every file anew, so `make signoff` first dates back each file whose content is
 the one recorded when build/ was last completed (scripts/input_stamps.sh).
 
-CI (`.ci/run`) passed in a clean clone with an empty HOME at commit d0d0197 ("ci: 11 passed,
-0 failed") in 44 minutes, with other flow runs on the machine. The benches with mutants and
+CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 4dd6bff ("ci: 11 passed,
+0 failed"). It took 81 minutes there, run at low priority beside two flow runs of 7 and 8
+threads; at d0d0197, with one flow run beside it, it took 44. The benches with mutants and
 coverage take about 20 minutes, and the top's lane (the slice through global placement, then
-the top's placement on trial slice views) about 43, so the top lane sets the time. CI aims at
-20 minutes and is not there yet.
+the top's placement on trial slice views) sets the time. CI aims at 20 minutes and is not
+there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
