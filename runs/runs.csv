@@ -15,7 +15,7 @@ T7,gru_top,cc1618f,clock tree; global route (failed),-23.3 (placement RC),,-19.6
 T8,gru_top,d0d0197,global route (failed),,,,67 gcells (EST-0005 after the incremental route),,,runs/t3_top_clock_tree.rst
 T9,gru_top,8da9f85,clock tree (scratch; T7's placement),-23.3 (placement RC),,+10.0 after repair (placement RC),,,,runs/t9_top_scan_order.rst
 T9b,gru_top,8da9f85,clock tree (scratch; T7's placement),+4.0 (placement RC),,+10.0 after repair (placement RC),,,,runs/t9_top_scan_order.rst
-S7,gru_slice,a22985d~1,detailed route (stopped),,,,0,12 shorts (drain pins beside the SRAM band),,runs/s7_slice_pins_eco.rst
+S7,gru_slice,6ca0ea5 with the beat pins on every fourth track (not committed),detailed route (stopped),,,,0,12 shorts (drain pins beside the SRAM band),,runs/s7_slice_pins_eco.rst
 S8,gru_slice,4dd6bff,GDS and sign-off (ECO stage on),-35.1 (sign-off func SS),-297,+ (passes),0,"drc 12,530; routing 3,414; lvs 5",4441,runs/s7_slice_pins_eco.rst
 S9,gru_slice,4dd6bff (ECO stage off),GDS and sign-off,-55.1 (sign-off func SS),-663,-13.3 (sign-off FF),0,clean,4387,runs/s7_slice_pins_eco.rst
 T10,gru_top,4dd6bff,detailed route (running),+0.4 after the tree (placement RC),,+10.0 after repair (placement RC),"10 gcells, then 0 with 15% reserve on M4-M7",,,runs/t10_top_routing.rst

@@ -22,7 +22,8 @@ The design is **not signed off**. The slice has been through the whole flow to G
 The top has been placed, its clock tree built and its global route finished without
 overflow (run T10); its detailed route had not finished when these figures were taken, so the
 top has no GDS, no sign-off run and no flat timing yet. Each figure names its run;
-runs/runs.csv gives each run's commit (RTL frozen at 72a953d).
+runs/runs.csv gives each run's commit (RTL frozen at 72a953d). The S9 and T10 figures come
+from the flow of commit 4dd6bff, S9 with the ECO stage off as it is now.
 
 | target | limit | measured | run |
 |---|---|---|---|
