@@ -45,5 +45,17 @@ congestion in 173 seconds, and the flow went on to detailed routing:
     [INFO DRT-0199]   Number of violations = 4260.      (second round)
     [INFO DRT-0199]   Number of violations = 3642.      (fourth round)
 
-Detailed routing (bounded at 30 rounds) was still running when the session's figures were
-taken, so the top has no routed database, GDS or sign-off run yet.
+From the 12th round on the count stayed at 141 (the round-10 report: 79 metal spacing, 28
+shorts, 34 end-of-line keep-outs). They lie on M5 where the slices' dense-vector pins meet
+the top's VSS on M5:
+
+::
+
+    srcs: net:east_dense_data\[47\] net:VSS
+    bbox = (296.2800, 177.2760) - (296.2920, 177.3950) on Layer M5
+    srcs: net:net506 net:VSS
+    bbox = (26.2800, 3.6370) - (26.2920, 3.7440) on Layer M5
+
+at the channel between the slice rows (y about 177 um) and at the south die edge (y about
+3.6 um), in both columns. Detailed routing (bounded at 30 rounds) was still running when the
+session's figures were taken, so the top has no routed database, GDS or sign-off run yet.

@@ -74,8 +74,12 @@ Open:
   12,500 DRC and 3,400 routing-rule violations, and 5 M2 wire ends 6 nm short in the GDS,
   where the flow's own route stage leaves none. It is off until that is understood
   (runs/s7_slice_pins_eco.rst).
-- The top's detailed route (T10) was still converging when these figures were taken (21,166
-  violations after its first round, 3,642 after its fourth); then the top needs its GDS,
+- The top's detailed route (T10) was still running when these figures were taken: 21,166
+  violations after its first round, then 141 from its 12th round on (79 metal spacing, 28
+  shorts, 34 end-of-line keep-outs). They sit on M5 where the slices' dense-vector pins meet
+  the top's VSS on M5, at the channel between the slice rows (y about 177 um) and at the
+  south die edge (y about 3.6 um), in both columns. The pins or the top's M5 supply there
+  must move before the top can route clean. Then the top needs its GDS,
   `signoff run`, its own checks, flat timing, the slice port budget revision and its hand-off
   views. T10 was placed on views that joined S8's abstract to S6's timing views, and its tree
   was balanced against S6's mean register arrival (298.4 ps at SS, 181.7 ps at FF); S9's is
