@@ -57,5 +57,5 @@ the top's VSS on M5:
     bbox = (26.2800, 3.6370) - (26.2920, 3.7440) on Layer M5
 
 at the channel between the slice rows (y about 177 um) and at the south die edge (y about
-3.6 um), in both columns. Detailed routing (bounded at 30 rounds) was still running when the
-session's figures were taken, so the top has no routed database, GDS or sign-off run yet.
+3.6 um), in both columns. Detailed routing (bounded at 30 rounds) was still running when these
+figures were taken, so the top has no routed database, GDS or sign-off run yet.

@@ -84,7 +84,7 @@ Open:
   views. T10 was placed on views that joined S8's abstract to S6's timing views, and its tree
   was balanced against S6's mean register arrival (298.4 ps at SS, 181.7 ps at FF); S9's is
   294.7 ps and 177.0 ps, so the slice registers see the clock about 4 ps earlier than the
-  tree assumed. `make signoff` builds the top on the final views in order.
+  tree assumed. `make signoff` builds the top on the final views in order; these runs took a shortcut.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
   at 1. The flat timing script holds the scan enable at the flip-flops instead; the sign-off
   command times those registers itself.
