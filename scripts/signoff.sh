@@ -26,7 +26,7 @@ failed=0
 # behind changed files
 scripts/input_stamps.sh restore
 step slice_views make slice-views SLICE_THREADS=8 &&
-    step top_views make top-views-final TOP_THREADS=8 &&
+    step top_views make top-views-final TOP_THREADS=12 &&
     scripts/input_stamps.sh record
 
 # Run the sign-off command on each level

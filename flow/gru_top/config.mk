@@ -63,19 +63,20 @@ export POST_CTS_TCL = flow/gru_top/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Clock the return ports' skid registers this much (ps) ahead of the spine's
+# mean (post_cts.tcl)
+export RETURN_CLOCK_LEAD = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl
-# The repair after global routing is off at the top. In run T11 it found 2
-# setup endpoints under the 10 ps margin and 3,902 hold endpoints (worst
-# -29.5 ps, -32.1 ns in all, mostly the crossbar's second-entry registers),
-# which the tree stage had left at +10 ps on placement parasitics. It spent
-# 36 minutes on thousands of hold buffers; legalizing them lengthened the wires
-# by 8%, the incremental route ended with congestion and the stage stopped at
-# its parasitic estimate (EST-0005). Its setup margin stays set for when the
-# repair runs (ROUTE_SETUP_MARGIN, applied in the stage's own hook, since
-# SETUP_SLACK_MARGIN would reach the floorplan's and the tree stage's repairs).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs with a setup margin of its own
+# (ROUTE_SETUP_MARGIN, applied in the stage's hook, since SETUP_SLACK_MARGIN
+# would reach the floorplan's and the tree stage's repairs). In run T11 it
+# found 3,902 hold endpoints under the margin, behind the return port clock
+# gates on the root net (DR-27), spent 36 minutes on hold buffers and stopped
+# at its parasitic estimate (EST-0005), so T11 was routed without it. The gates
+# have a repeated branch of their own since.
+export SKIP_INCREMENTAL_REPAIR = 0
 export ROUTE_SETUP_MARGIN = 10
 # Global routing finishes even with congestion, so that a run reaches GDS and
 # sign-off counts what is left (T6 to T8 overflowed beside the return ports and

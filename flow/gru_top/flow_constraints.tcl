@@ -17,3 +17,11 @@ set_multicycle_path 7 -hold -from [get_ports scan_en]
 # u_apb_regs.snapshot[180] under that bound. The enable is a constant in both
 # modes, so the flow leaves that crossing untimed and only buffers the net.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+
+# Leave test_mode free too, so that the port gets a buffer and its net a
+# buffer tree. Held at 0 by case analysis, it got neither: run T11 read a
+# 0.70 ns transition at the port and 0.93 ns at its inverter, against the
+# 0.32 ns limit. The port is a constant in every mode, held by each mode's own
+# constraints, so the flow leaves its paths untimed.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]

@@ -150,27 +150,145 @@ utl::info FLW 974 [format "%d delay buffers; slice registers later than the spin
     $delays [dict get $lags slow] [dict get $lags fast]]
 detailed_placement
 
-# Clock the return ports' skid registers ahead of the spine's mean, two levels
-# up the clock gates' tree. Their data comes straight from the ports, whose
-# minimum input delay counts from that mean, and they launch only into the
-# crossbar. On their own branch, the repair put so many hold buffers on the
-# 1,568 port inputs that the south edge could not be routed.
+# Feed the return ports' clock gates from a branch of their own, so that their
+# skid registers see the clock RETURN_CLOCK_LEAD ahead of the spine's mean.
+# Their data comes straight from the ports, whose minimum input delay counts
+# from that mean, and they launch only into the crossbar. On their own branch
+# of the spine's tree, the repair put so many hold buffers on the 1,568 port
+# inputs that the south edge could not be routed. Run T11 moved the gates up
+# onto the root net instead, whose long wire then reached them 65 ps later on
+# routed parasitics than on the placement estimate (DR-27). Repeaters at most
+# 40 um apart keep this branch buffer-bound, so the estimate holds.
+set return_gates {}
 foreach inst [$::block getInsts] {
-    if {![string match {u_return_xbar.g_port*_gate.u_icg} [$inst getName]]} {
-        continue
+    if {[string match {u_return_xbar.g_port*_gate.u_icg} [$inst getName]]} {
+        lappend return_gates $inst
     }
-    set clock_pin [$inst findITerm CLK]
-    for {set level 0} {$level < 2} {incr level} {
-        set driver [[$clock_pin getNet] getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-            break
-        }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper
-    }
-    utl::info FLW 975 "[$inst getName]/CLK moved up $level levels, onto [[$clock_pin getNet] getName]."
 }
+
+# Remove a clock buffer left without loads, and any above it left so
+proc prune_driver {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return
+        }
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        if {$input eq "NULL"} {
+            return
+        }
+        set upper [$input getNet]
+        utl::info FLW 976 "Removed [$buffer getName], left without loads."
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+# List the register clock pins behind a clock net, through its buffers
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            # Skip the tree's dummy loads, whose outputs are open
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[clock_sinks $output]
+            }
+        } elseif {[string match DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+# Take the gates off the spine's tree
+set gate_x 0
+set gate_y 0
+set ::return_sinks {}
+foreach gate $return_gates {
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    prune_driver $old_net
+    lassign [$gate getLocation] x y
+    incr gate_x $x
+    incr gate_y $y
+    lappend ::return_sinks {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
+}
+set gate_end [list [expr {$gate_x / [llength $return_gates]}] [expr {$gate_y / [llength $return_gates]}]]
+
+# Build the branch from the port buffer's net: a head there, repeaters along
+# the way and a leaf beside the gates
+set head_location [[[$root_net getFirstOutput] getInst] getLocation]
+set length [expr {abs([lindex $gate_end 0] - [lindex $head_location 0]) + abs([lindex $gate_end 1] - [lindex $head_location 1])}]
+set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+set net [add_clock_net clknet_return_0]
+set head [add_buffer clkbuf_return_0 $head_location $root_net $net]
+for {set index 1} {$index < $segments} {incr index} {
+    set location [along $head_location $gate_end [expr {$length * $index / $segments}]]
+    set next [add_clock_net clknet_return_$index]
+    add_buffer clkbuf_return_$index $location $net $next
+    set net $next
+}
+set leaf [add_clock_net clknet_return_gates]
+add_buffer clkbuf_return_gates $gate_end $net $leaf
+foreach gate $return_gates {
+    [$gate findITerm CLK] connect $leaf
+}
+utl::info FLW 975 "[llength $return_gates] return port clock gates fed over [expr {$length / $dbu}] um with [expr {$segments + 1}] buffers, [llength $::return_sinks] registers behind them."
+
+# Return, for each corner, how much later the skid registers see the clock
+# than the spine's mean less the lead
+proc return_lags {} {
+    estimate_parasitics -placement
+    set lags {}
+    foreach corner {slow fast} {
+        set times {}
+        foreach name $::return_sinks {
+            set pin [sta::find_pin $name]
+            if {$pin in {"" NULL}} {
+                utl::error FLW 979 "No timing pin $name."
+            }
+            lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+        }
+        set skid [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        set spine [mean_clock_arrival clk $corner]
+        utl::info FLW 977 [format "%s: spine registers at %.1f ps, return skid registers at %.1f ps." $corner $spine $skid]
+        dict set lags $corner [expr {$skid - $spine + $::env(RETURN_CLOCK_LEAD)}]
+    }
+    return $lags
+}
+
+# Delay the branch one buffer at a time while the skid registers stay ahead
+# of the target at both corners; take back the buffer that makes them late
+set head_input [$head findITerm A]
+set return_net $root_net
+set return_delays 0
+set lags [return_lags]
+while {$return_delays < 16 && [tcl::mathfunc::max {*}[dict values $lags]] < 0} {
+    set before $return_net
+    set return_net [buffer_ahead [list $head_input] $return_net clkbuf_return_delay_$return_delays $head_location]
+    set next_lags [return_lags]
+    if {[tcl::mathfunc::max {*}[dict values $next_lags]] > 0} {
+        set delay [[$return_net getFirstOutput] getInst]
+        $head_input disconnect
+        $head_input connect $before
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $return_net
+        set return_net $before
+        set lags [return_lags]
+        break
+    }
+    incr return_delays
+    set lags $next_lags
+}
+utl::info FLW 978 [format "%d delay buffers; return skid registers later than the target by %.1f ps at slow and %.1f ps at fast." \
+    $return_delays [dict get $lags slow] [dict get $lags fast]]
+detailed_placement
 
 # Keep each clock leaf's registers together in its scan chain, so that few
 # shift hops cross from one leaf to another (before the hold repair)
