@@ -28,7 +28,10 @@ module gru_cdc_handshake #(
 
     // Launch from the source half
     assign src_ready = request == acknowledge_synced;
-    assign launch = src_valid && src_ready;
+    // Hold the word while the source half is in reset. Its ready is 1 then,
+    // and a destination half still running could take a word that changes
+    // under its capture.
+    assign launch = src_valid && src_ready && !src_rst;
 
     always_ff @(posedge src_clk) begin
         if (src_rst) begin
