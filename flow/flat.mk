@@ -18,13 +18,18 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RESULTS)/6_final.spef
 FLAT_SDC ?= constraints/gru_top_{mode}.sdc
 
+# The layouts tell a driver that has no wire from one whose parasitics are missing
+FLAT_TOP_DEF ?= $(FLAT_TOP_RESULTS)/6_final.def
+FLAT_SLICE_DEF ?= $(FLAT_SLICE_RESULTS)/6_final.def
+
 .PHONY: flat-timing flat-timing-placed
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --out $(FLAT_OUT) --jobs $(FLAT_JOBS) \
 		--modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --lib-dir $(FLAT_LIB_DIR) \
 		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
-		--slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) --sdc '$(FLAT_SDC)'
+		--slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
+		--top-def $(FLAT_TOP_DEF) --slice-def $(FLAT_SLICE_DEF) --sdc '$(FLAT_SDC)'
 
 # Placed levels without parasitics, for a first look before routing. Wires
 # have no delay and the clocks have no tree yet, so the figures are estimates.

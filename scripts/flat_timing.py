@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -33,6 +34,8 @@ def parse_arguments():
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--top-spef", default="")
     parser.add_argument("--slice-spef", default="")
+    parser.add_argument("--top-def", default="")
+    parser.add_argument("--slice-def", default="")
     parser.add_argument("--sdc", default="constraints/gru_top_{mode}.sdc")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--sta", default="sta")
@@ -42,6 +45,52 @@ def parse_arguments():
 # Name a file as given from the caller's directory, or leave it empty
 def absolute(path):
     return os.path.abspath(path) if path else ""
+
+
+# Index every pin of a layout by its net, with the net's pin count and whether
+# the net has a wire. Names drop their backslashes, and the timing session
+# drops them too before it looks a pin up.
+def write_layout_index(def_path, index_path):
+    declared = None
+    nets = 0
+    statement = []
+    with open(def_path, errors="replace") as layout, open(index_path, "w") as index:
+        for line in layout:
+            if declared is None:
+                match = re.match(r"NETS (\d+) ;", line)
+                if match:
+                    declared = int(match.group(1))
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            tokens = " ".join(statement).replace("\\", "").split()
+            statement = []
+            if len(tokens) < 3 or tokens[0] != "-":
+                raise ValueError(f"{def_path}: unparsed net {' '.join(tokens)[:80]}")
+            net = tokens[1]
+            pins = []
+            position = 2
+            while position < len(tokens) and tokens[position] == "(":
+                end = tokens.index(")", position) if ")" in tokens[position:] else position
+                if end - position < 3:
+                    raise ValueError(f"{def_path}: unparsed pin of net {net}")
+                instance, terminal = tokens[position + 1:position + 3]
+                pins.append(terminal if instance == "PIN" else f"{instance}/{terminal}")
+                position = end + 1
+            if position < len(tokens) and tokens[position] not in ("+", ";"):
+                raise ValueError(f"{def_path}: unparsed net {net} at {tokens[position]}")
+            wire = int(any(word in ("ROUTED", "FIXED", "COVER", "NOSHIELD") for word in tokens[position:]))
+            for pin in pins:
+                index.write(f"{pin}\t{net}\t{wire}\t{len(pins)}\n")
+            nets += 1
+        else:
+            raise ValueError(f"{def_path}: no NETS section, or it does not end")
+    if statement or nets != declared:
+        raise ValueError(f"{def_path}: {nets} nets read, {declared} declared")
+    return nets
 
 
 def run_session(arguments, mode, corner):
@@ -59,6 +108,8 @@ def run_session(arguments, mode, corner):
         "FLAT_SLICE_NETLIST": absolute(arguments.slice_netlist),
         "FLAT_TOP_SPEF": absolute(arguments.top_spef),
         "FLAT_SLICE_SPEF": absolute(arguments.slice_spef),
+        "FLAT_TOP_LAYOUT": str(Path(arguments.out).resolve() / "layout_top.tsv"),
+        "FLAT_SLICE_LAYOUT": str(Path(arguments.out).resolve() / "layout_slice.tsv"),
         "FLAT_SDC": absolute(arguments.sdc.format(mode=mode)),
     })
     command = [arguments.sta, "-no_init", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
@@ -103,7 +154,7 @@ def number(text):
 
 def write_summary(arguments, runs):
     fields = ["mode", "corner", "parasitics", "setup_slack_ps", "setup_tns_ps", "setup_failing",
-              "hold_slack_ps", "hold_tns_ps", "hold_failing", "unannotated", "unclocked", "result"]
+              "hold_slack_ps", "hold_tns_ps", "hold_failing", "unannotated", "open_drivers", "unclocked", "result"]
     with open(Path(arguments.out) / "summary.csv", "w", newline="") as file:
         writer = csv.DictWriter(file, fieldnames=fields)
         writer.writeheader()
@@ -115,7 +166,7 @@ def write_summary(arguments, runs):
                 row["result"] = "DID NOT FINISH"
             writer.writerow(row)
             report(f"{mode:5} {corner:4}  setup {row['setup_slack_ps']:>8} ps  hold {row['hold_slack_ps']:>8} ps  "
-                   f"unannotated {row['unannotated']:>3}  unclocked {row['unclocked']:>3}  {row['result']}")
+                   f"unannotated {row['unannotated']:>3}  open {row['open_drivers']:>4}  unclocked {row['unclocked']:>3}  {row['result']}")
 
 
 # Keep the worst slack of each slice port over its bits, copies, modes and corners
@@ -176,6 +227,24 @@ def main():
     if arguments.parasitics == "none":
         report("development run without parasitics, every figure is an estimate")
     runs = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+    Path(arguments.out).mkdir(parents=True, exist_ok=True)
+
+    # Index both layouts, which tell a driver with no wire from one whose parasitics are missing
+    if arguments.parasitics == "spef":
+        for level, def_path in (("top", arguments.top_def), ("slice", arguments.slice_def)):
+            index_path = Path(arguments.out) / f"layout_{level}.tsv"
+            index_path.unlink(missing_ok=True)
+            if not def_path:
+                report(f"FAIL, no layout (--{level}-def) is given for the {level}")
+                return 1
+            try:
+                nets = write_layout_index(def_path, index_path)
+            except (OSError, ValueError) as error:
+                index_path.unlink(missing_ok=True)
+                report(f"FAIL, the {level} layout cannot be indexed: {error}")
+                return 1
+            report(f"{level} layout {def_path}: {nets} nets indexed")
+
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
         passed = list(pool.map(lambda run: run_session(arguments, *run), runs))
     write_summary(arguments, runs)

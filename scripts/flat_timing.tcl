@@ -44,6 +44,8 @@ set sdc [existing [setting FLAT_SDC]]
 if {$parasitics eq "spef"} {
   set top_spef [existing [setting FLAT_TOP_SPEF]]
   set slice_spef [existing [setting FLAT_SLICE_SPEF]]
+  set top_layout [existing [setting FLAT_TOP_LAYOUT]]
+  set slice_layout [existing [setting FLAT_SLICE_LAYOUT]]
 } elseif {$parasitics ne "none"} {
   stop "FLAT_PARASITICS is spef or none, not $parasitics"
 }
@@ -163,11 +165,87 @@ if {$mode eq "shift"} {
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# Check that every net is annotated
-# A top input that the design leaves unused (apb_wdata[31:2], for example) has
-# no wire, so the extraction writes no net for it. Such a port is listed by the
-# report and left out of the count.
+# Name the copy that holds an instance, or the spine
+proc owner {name} {
+  foreach copy $::copies {
+    if {[string match $copy/* $name]} {
+      return $copy
+    }
+  }
+  return spine
+}
+
+# Read the pins of one level's layout, each with its net, wire flag and pin count
+proc read_layout {path} {
+  set layout [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 4} {
+      stop "unparsed line in $path: $line"
+    }
+    dict set layout [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $file
+  if {[dict size $layout] == 0} {
+    stop "the layout index $path is empty"
+  }
+  return $layout
+}
+
+# Judge a driver without parasitics as open or failing, with the reason
+# A driver is open when nothing in the netlist loads it and the layout has no
+# wire on it: its pin is on no net, or its net holds that pin alone and is not
+# routed. The extraction writes no net for it, and its delay drives nothing.
+proc judge_driver {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    stop "the annotation report names $name, which is not a pin"
+  }
+
+  # Count the leaf pins and ports that it drives
+  set iterator [$pin connected_pin_iterator]
+  set loads 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ![get_property $other is_hierarchical]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  if {$loads == 1} {
+    return [list fail "drives 1 pin"]
+  } elseif {$loads} {
+    return [list fail "drives $loads pins"]
+  }
+
+  # Look the pin up in its own level's layout
+  set copy [owner $name]
+  set local [string map {\\ ""} $name]
+  if {$copy ne "spine"} {
+    set local [string range $local [string length $copy/] end]
+  }
+  set layout [dict get $::layouts $copy]
+  if {![dict exists $layout $local]} {
+    return [list open "on no net"]
+  }
+  lassign [dict get $layout $local] net wire pins
+  if {$wire} {
+    return [list fail "drives nothing, but net $net has a wire"]
+  }
+  if {$pins != 1} {
+    return [list fail "drives nothing, but net $net has $pins pins in the layout"]
+  }
+  return [list open "alone on net $net, which has no wire"]
+}
+
+# Check that every driver is annotated
+# The clock tree's dummy loads (clkload*) leave their outputs unconnected, and
+# a top input that the design does not read (apb_wdata[31:2], for example)
+# has a net without a wire. Such open drivers are listed in open_drivers.txt
+# and counted apart. Every other driver fails without full parasitics.
 set unannotated 0
+set open_drivers 0
 if {$parasitics eq "spef"} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -176,40 +254,56 @@ if {$parasitics eq "spef"} {
   puts -nonewline $file $annotation
   close $file
 
+  set layouts [dict create spine [read_layout $top_layout]]
+  set slice_pins [read_layout $slice_layout]
+  foreach copy $copies {
+    dict set layouts $copy $slice_pins
+  }
+
+  # Sort the listed drivers into open ones and failures
   set counts [dict create]
   set listed [dict create unannotated 0 {partially unannotated} 0]
   set section ""
-  set unused {}
+  set open_file [open $out_dir/open_drivers.txt w]
+  set open_counts [dict create]
   foreach line [split [string trimright $annotation] "\n"] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
       dict set counts $kind $count
       set section $kind
       continue
     }
-    set name [string trim $line]
-    if {$section eq "" || $name eq ""} {
+    # Leave the loads listed under a partly annotated driver to annotation.rpt
+    if {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+      continue
+    }
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
       stop "unparsed line in the annotation report: $line"
     }
     dict incr listed $section
-    set port [get_ports -quiet $name]
-    if {$section eq "unannotated" && $port ne ""
-        && [llength [get_fanout -from $port -flat -pin_levels 1]] == 1} {
-      lappend unused $name
+    if {$section eq "unannotated"} {
+      lassign [judge_driver $name] verdict reason
+    } else {
+      lassign {fail "loads listed in annotation.rpt"} verdict reason
+    }
+    if {$verdict eq "open"} {
+      puts $open_file "$name [owner $name] $reason"
+      dict incr open_counts [owner $name]
+      incr open_drivers
       continue
     }
     if {$unannotated < 20} {
-      puts "FAIL flat timing: $name has $section parasitics"
+      puts "FAIL flat timing: $name has $section parasitics, $reason"
     }
     incr unannotated
   }
+  close $open_file
   foreach kind {unannotated {partially unannotated}} {
     if {![dict exists $counts $kind] || [dict get $counts $kind] != [dict get $listed $kind]} {
       stop "the annotation report has no count of $kind drivers, or lists a different number"
     }
   }
-  if {[llength $unused]} {
-    puts "flat timing: [llength $unused] top inputs drive nothing and have no net: [join $unused]"
-  }
+  set by_owner [lmap {key count} $open_counts {string cat "$count in $key"}]
+  puts "flat timing: $open_drivers open drivers without load or wire ([join $by_owner {, }]), listed in open_drivers.txt"
   puts "flat timing: $unannotated drivers without full parasitics"
 }
 
@@ -233,16 +327,6 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 set clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set clock_pins [get_full_name [$pin instance]] $pin
-}
-
-# Name the copy that holds an instance, or the spine
-proc owner {name} {
-  foreach copy $::copies {
-    if {[string match $copy/* $name]} {
-      return $copy
-    }
-  }
-  return spine
 }
 
 # Keep only the registers among timing start and end points, with their owners
@@ -415,6 +499,7 @@ puts $file "hold_slack_ps [ps $hold_slack]"
 puts $file "hold_tns_ps [ps $hold_tns]"
 puts $file "hold_failing $hold_failing"
 puts $file "unannotated $unannotated"
+puts $file "open_drivers $open_drivers"
 puts $file "unclocked [dict size $unclocked]"
 puts $file "result [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $file
