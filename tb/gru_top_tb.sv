@@ -21,6 +21,8 @@ module gru_top_tb;
     localparam int CLEAR_MIN_CYCLES = 512;
     localparam int SNAPSHOT_AGE_PCLK = 8;
     localparam int DROP_LAG_CYCLES = 24;
+    localparam int DRAIN_GAP_LIMIT = 6;
+    localparam int DRAIN_START_LIMIT = 24;
 
     localparam int ROUTE_FIXED = 0;
     localparam int ROUTE_ROTATE = 1;
@@ -185,6 +187,9 @@ module gru_top_tb;
     int wb_hold_from;
     int wb_hold_left;
     int beats_during_drain;
+    int drain_gap [4];
+    int drain_gap_max;
+    int drain_start_max;
 
     // Dense-vector bus
     int dense_percent;
@@ -490,6 +495,34 @@ module gru_top_tb;
         drain_state = DRAIN_RUNNING;
         if (w != next_word[s]) begin
             fail($sformatf("slice %0d wrote back word %0d, expected word %0d", s, w, next_word[s]));
+        end
+
+        // Check round-robin service of the drain buffers. A slice with a word waiting is served
+        // within three other words. The limits leave room for a slice that waits for its own
+        // pipeline before its first word, or whose next word is late from its banks.
+        if (drain_words == 0) begin
+            drain_gap = '{0, 0, 0, 0};
+            drain_gap_max = 0;
+            drain_start_max = 0;
+        end
+        for (int t = 0; t < 4; t++) begin
+            if (t == s) begin
+                drain_gap[t] = 0;
+            end else if (next_word[t] == 0) begin
+                drain_gap[t]++;
+                drain_start_max = (drain_gap[t] > drain_start_max) ? drain_gap[t] : drain_start_max;
+                if (drain_gap[t] == DRAIN_START_LIMIT + 1) begin
+                    fail($sformatf("slice %0d sent no word while %0d words of other slices were written back", t,
+                                   drain_gap[t]));
+                end
+            end else if (next_word[t] < 1024) begin
+                drain_gap[t]++;
+                drain_gap_max = (drain_gap[t] > drain_gap_max) ? drain_gap[t] : drain_gap_max;
+                if (drain_gap[t] == DRAIN_GAP_LIMIT + 1) begin
+                    fail($sformatf("slice %0d, with %0d of 1024 words sent, waited while %0d words of other slices were written back",
+                                   t, next_word[t], drain_gap[t]));
+                end
+            end
         end
         for (int lane = 0; lane < 4; lane++) begin
             expected[32 * lane +: 32] = acc[s][4 * w + lane];
@@ -872,7 +905,8 @@ module gru_top_tb;
             end
         end
         drain_state = DRAIN_NONE;
-        $display("cycle %0d: %s drained, %0d words, %0d of them nonzero", cycle, label, drain_words, drain_nonzero);
+        $display("cycle %0d: %s drained, %0d words, %0d nonzero, at most %0d other words before a first word and %0d between two",
+                 cycle, label, drain_words, drain_nonzero, drain_start_max, drain_gap_max);
     endtask
 
     function automatic void sources(input int count, input int rate, input int route);
@@ -1396,6 +1430,43 @@ module gru_top_tb;
         end
         drain_and_check("after a core reset");
 
+        // Core resets with counters and error flags set, each read as zero during the reset. The
+        // reset falls 6.25 ns later after each release, over 75 ns, so that some reset finds no
+        // snapshot on its way to pclk.
+        $display("cycle %0d: counters and flags during core resets", cycle);
+        illegal_slices = 4'b1111;
+        illegal_percent = 20;
+        sources(100000, 50, ROUTE_RANDOM);
+        core_reset(1'b0);
+        #(RESET_NS);
+        for (int step = 0; step < 12; step++) begin
+            realtime released;
+            int n;
+
+            n = step % 4;
+            @(posedge pclk);
+            core_reset(1'b1);
+            released = $realtime;
+            wait_core_ready();
+            if ($realtime < released + 850.0 + 6.25 * step) begin
+                #(released + 850.0 + 6.25 * step - $realtime);
+            end
+            if (accepted[n] == 0 || drops[n] == 0) begin
+                fail($sformatf("no beat on port %0d or no drop in slice %0d before the reset", n, n));
+            end
+
+            core_reset(1'b0);
+            fall = cycle;
+            repeat (3) @(posedge pclk);
+            expect_read(ADDR_STATUS, 32'h1, 0);
+            expect_read(ADDR_BEAT_COUNT + 12'(4 * n), 32'd0, 0);
+            expect_read(ADDR_DROP_COUNT + 12'(4 * n), 32'd0, 0);
+            wait (cycle >= fall + longint'(RESET_NS / clk_period_ns));
+        end
+        illegal_slices = 4'b0000;
+        core_reset(1'b1);
+        wait_core_ready();
+
         // Core reset alone during a drain, busy until the clear ends
         $display("cycle %0d: core reset alone during a drain", cycle);
         sources(100000, 50, ROUTE_RANDOM);
@@ -1686,6 +1757,9 @@ module gru_top_tb;
         wb_hold_left = 0;
         beats_during_drain = 0;
         drain_nonzero = 0;
+        drain_gap = '{0, 0, 0, 0};
+        drain_gap_max = 0;
+        drain_start_max = 0;
         dense_percent = 0;
         dense_checked = 0;
         dense_warmup = 0;
