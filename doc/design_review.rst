@@ -271,6 +271,47 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        buffer reaches those gates 65 ps later than the placement estimate showed, and 3,902
        hold endpoints missed by up to 29.5 ps (T11). Their repair congested the spine.
      - high
-     - Open. The gates need drivers of their own beside them, or a branch whose latency is
-       checked on routed wires, before the next tree and route.
-     - run T11 (``runs/t11_top_routed.rst``)
+     - The gates get a branch of their own from the clock port's buffer, with repeaters at
+       most 40 um apart, so that its delay is set by buffers and not by one long wire. Delay
+       buffers at its head would bring the skid registers to 20 ps ahead of the spine's mean
+       (``RETURN_CLOCK_LEAD``), but in T12 the branch without them reached the registers
+       4.4 ps after the mean at SS and 0.1 ps after it at FF. The tree stage's hold repair
+       then buffered the port inputs on placement parasitics, which this branch keeps once
+       routed. The repair after global routing is on again.
+     - run T11 (``runs/t11_top_routed.rst``), run T12 (``runs/t12_top_branch_grid.rst``)
+   * - DR-28
+     - The top's power grid joined its M5 straps to the M8 straps in one via stack. Its M6
+       pads were as tall as an M8 strap (1.6 um, against the deck's 0.64 um), and its M7
+       pads enclosed the V7 cuts too little. The slice grid's M7 straps ran past the slices'
+       edges and met the M5 straps in partial stacks. Sign-off's DRC found 652 markers (T11).
+     - high
+     - M6 straps (0.288 um) and M7 straps (0.288 um, over the slices too) carry M5 up to M8
+       one layer at a time. The slice grid only joins the slices' M6 pins to the M7 straps,
+       and its halo keeps the M6 straps 1.08 um clear of the slices' east and west edges.
+     - run T12 (``runs/t12_top_branch_grid.rst``)
+   * - DR-29
+     - ``test_mode`` is held at 0 by case analysis in the flow, so the flow gave the port
+       no buffer and its net no buffer tree. The net spans the die, and the port read a
+       0.70 ns transition, its inverter 0.93 ns, against the 0.32 ns limit (T11).
+     - medium
+     - The flow constraints leave ``test_mode`` free and untimed (``set_false_path -from``),
+       so that it is buffered and repaired like any input. Each mode's own constraints
+       still hold it.
+     - run T12 (``runs/t12_top_branch_grid.rst``)
+   * - DR-30
+     - While the core reset acts in ``clk`` and not yet in ``pclk``, the snapshot
+       handshake's ready is 1 and its held word reloads every cycle, so a ``pclk`` capture
+       in that window can be torn. A scratch simulation of 400 core resets at random phase
+       found 30 captures within 1.25 ns of a change.
+     - high
+     - ``gru_cdc_handshake`` launches no word during its source half's reset.
+     - the same scratch simulation (no torn capture); no bench test yet
+   * - DR-31
+     - The top's gate simulation runs the slices as RTL from a random start. The slice's
+       commit checker (``rtl/gru_slice.sv``) can start armed before any reset reaches the
+       slice, and fires in the first 3 ns of every test (T11).
+     - low (checker only)
+     - Open. Holding the checks until a first reset is seen passes all 72 gate simulation
+       runs in scratch. It changes ``rtl/gru_slice.sv``, so it waits for the next slice
+       build.
+     - sign-off ``gatesim`` at the top

@@ -119,36 +119,9 @@ proc lags {} {
     return $lags
 }
 
-# Delay whichever side is early, one buffer at a time, while that brings the
-# worse corner closer
+# Time the clock as built
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
-set spine_net $root_net
-set slice_net $root_net
-set trunk_input [$trunk findITerm A]
-set delays 0
-set lags [lags]
-set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
-while {$delays < 16} {
-    if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
-        set spine_net [buffer_ahead $spine_loads $spine_net clkbuf_spine_delay_$delays $spine_location]
-    } else {
-        set slice_net [buffer_ahead [list $trunk_input] $slice_net clkbuf_slice_delay_$delays $middle]
-    }
-    incr delays
-    set next_lags [lags]
-    set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
-    if {$next_worst >= $worst} {
-        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
-        set lags $next_lags
-        break
-    }
-    set lags $next_lags
-    set worst $next_worst
-}
-utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
-    $delays [dict get $lags slow] [dict get $lags fast]]
-detailed_placement
 
 # Feed the return ports' clock gates from a branch of their own, so that their
 # skid registers see the clock RETURN_CLOCK_LEAD ahead of the spine's mean.
@@ -221,9 +194,10 @@ foreach gate $return_gates {
 }
 set gate_end [list [expr {$gate_x / [llength $return_gates]}] [expr {$gate_y / [llength $return_gates]}]]
 
-# Build the branch from the port buffer's net: a head there, repeaters along
-# the way and a leaf beside the gates
-set head_location [[[$root_net getFirstOutput] getInst] getLocation]
+# Build the branch from the port buffer's net: a head beside the spine's
+# first loads, where the spine's delay buffers go, repeaters along the way and
+# a leaf beside the gates
+set head_location $spine_location
 set length [expr {abs([lindex $gate_end 0] - [lindex $head_location 0]) + abs([lindex $gate_end 1] - [lindex $head_location 1])}]
 set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
 set net [add_clock_net clknet_return_0]
@@ -247,6 +221,8 @@ proc return_lags {} {
     estimate_parasitics -placement
     set lags {}
     foreach corner {slow fast} {
+        # Read the spine's mean first, which brings the arrivals up to date
+        set spine [mean_clock_arrival clk $corner]
         set times {}
         foreach name $::return_sinks {
             set pin [sta::find_pin $name]
@@ -256,7 +232,6 @@ proc return_lags {} {
             lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
         }
         set skid [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-        set spine [mean_clock_arrival clk $corner]
         utl::info FLW 977 [format "%s: spine registers at %.1f ps, return skid registers at %.1f ps." $corner $spine $skid]
         dict set lags $corner [expr {$skid - $spine + $::env(RETURN_CLOCK_LEAD)}]
     }
@@ -288,6 +263,42 @@ while {$return_delays < 16 && [tcl::mathfunc::max {*}[dict values $lags]] < 0} {
 }
 utl::info FLW 978 [format "%d delay buffers; return skid registers later than the target by %.1f ps at slow and %.1f ps at fast." \
     $return_delays [dict get $lags slow] [dict get $lags fast]]
+
+# Delay the branch with the spine from here on, so that the lead holds while
+# the slices are balanced against the spine
+foreach iterm [$root_net getITerms] {
+    if {[string match clkbuf_return_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        lappend spine_loads $iterm
+    }
+}
+
+# Delay whichever side is early, one buffer at a time, while that brings the
+# worse corner closer
+set spine_net $root_net
+set slice_net $root_net
+set trunk_input [$trunk findITerm A]
+set delays 0
+set lags [lags]
+set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
+while {$delays < 16} {
+    if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
+        set spine_net [buffer_ahead $spine_loads $spine_net clkbuf_spine_delay_$delays $spine_location]
+    } else {
+        set slice_net [buffer_ahead [list $trunk_input] $slice_net clkbuf_slice_delay_$delays $middle]
+    }
+    incr delays
+    set next_lags [lags]
+    set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
+    if {$next_worst >= $worst} {
+        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
+        set lags $next_lags
+        break
+    }
+    set lags $next_lags
+    set worst $next_worst
+}
+utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
+    $delays [dict get $lags slow] [dict get $lags fast]]
 detailed_placement
 
 # Keep each clock leaf's registers together in its scan chain, so that few
