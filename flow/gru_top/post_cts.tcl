@@ -194,8 +194,8 @@ foreach gate $return_gates {
 }
 set gate_end [list [expr {$gate_x / [llength $return_gates]}] [expr {$gate_y / [llength $return_gates]}]]
 
-# Build the branch from the port buffer's net: a head beside the spine's
-# first loads, where the spine's delay buffers go, repeaters along the way and
+# Build the branch from the port buffer's net, ahead of the spine's delay
+# buffers: a head beside the spine's first loads, repeaters along the way and
 # a leaf beside the gates
 set head_location $spine_location
 set length [expr {abs([lindex $gate_end 0] - [lindex $head_location 0]) + abs([lindex $gate_end 1] - [lindex $head_location 1])}]
@@ -238,6 +238,42 @@ proc return_lags {} {
     return $lags
 }
 
+# Delay whichever side is early, one buffer at a time, while that brings the
+# worse corner closer
+proc balance_slices {} {
+    set lags [lags]
+    set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
+    set count 0
+    while {$count < 16} {
+        if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
+            set ::spine_net [buffer_ahead $::spine_loads $::spine_net clkbuf_spine_delay_$::delays $::spine_location]
+        } else {
+            set ::slice_net [buffer_ahead [list $::trunk_input] $::slice_net clkbuf_slice_delay_$::delays $::middle]
+        }
+        incr ::delays
+        incr count
+        set next_lags [lags]
+        set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
+        if {$next_worst >= $worst} {
+            utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
+            set lags $next_lags
+            break
+        }
+        set lags $next_lags
+        set worst $next_worst
+    }
+    utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
+        $count [dict get $lags slow] [dict get $lags fast]]
+}
+set ::spine_loads $spine_loads
+set ::spine_location $spine_location
+set ::middle $middle
+set ::spine_net $root_net
+set ::slice_net $root_net
+set ::trunk_input [$trunk findITerm A]
+set ::delays 0
+balance_slices
+
 # Delay the branch one buffer at a time while the skid registers stay ahead
 # of the target at both corners; take back the buffer that makes them late
 set head_input [$head findITerm A]
@@ -264,41 +300,9 @@ while {$return_delays < 16 && [tcl::mathfunc::max {*}[dict values $lags]] < 0} {
 utl::info FLW 978 [format "%d delay buffers; return skid registers later than the target by %.1f ps at slow and %.1f ps at fast." \
     $return_delays [dict get $lags slow] [dict get $lags fast]]
 
-# Delay the branch with the spine from here on, so that the lead holds while
-# the slices are balanced against the spine
-foreach iterm [$root_net getITerms] {
-    if {[string match clkbuf_return_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
-        lappend spine_loads $iterm
-    }
-}
-
-# Delay whichever side is early, one buffer at a time, while that brings the
-# worse corner closer
-set spine_net $root_net
-set slice_net $root_net
-set trunk_input [$trunk findITerm A]
-set delays 0
-set lags [lags]
-set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
-while {$delays < 16} {
-    if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
-        set spine_net [buffer_ahead $spine_loads $spine_net clkbuf_spine_delay_$delays $spine_location]
-    } else {
-        set slice_net [buffer_ahead [list $trunk_input] $slice_net clkbuf_slice_delay_$delays $middle]
-    }
-    incr delays
-    set next_lags [lags]
-    set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
-    if {$next_worst >= $worst} {
-        utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
-        set lags $next_lags
-        break
-    }
-    set lags $next_lags
-    set worst $next_worst
-}
-utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
-    $delays [dict get $lags slow] [dict get $lags fast]]
+# Balance the slices again, against a mean that now holds the skid registers
+# where they stay
+balance_slices
 detailed_placement
 
 # Keep each clock leaf's registers together in its scan chain, so that few
