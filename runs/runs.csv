@@ -21,3 +21,5 @@ S9,gru_slice,4dd6bff (ECO stage off),GDS and sign-off,-55.1 (sign-off func SS),-
 T10,gru_top,4dd6bff,"detailed route (running; 141 violations from round 12, dense pins against the top M5 VSS)",+0.4 after the tree (placement RC),,+10.0 after repair (placement RC),"10 gcells, then 0 with 15% reserve on M4-M7",,,runs/t10_top_routing.rst
 S10,gru_slice,46e5d56 (from the tree stage of S8),GDS and sign-off,+8.5 (sign-off func SS),0,+0.2 (sign-off FF),0,clean,4464,runs/s10_slice_route_repair.rst
 T11,gru_top,a5fba4c (synthesis to tree from 46e5d56),"detailed route, 0 violations",-31.1 (global route RC),,-29.5 (global route RC),0,0 (router),,runs/t11_top_routed.rst
+T12a,gru_top,8f5265e,"global route with congestion, stopped",,,"-64.4 before the tree stage's hold repair (placement RC)","about 29,000 units over the south-west slice",,,runs/t12_top_branch_grid.rst
+T12,gru_top,9db6cf2,"detailed route (running)",+12.3 after the repair (global route RC),0,+10.0 after the repair (global route RC),0,,,runs/t12_top_branch_grid.rst

@@ -19,16 +19,16 @@ is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 
 The design is **not signed off**: the slice is, the top is not. The slice has been through
 the whole flow to GDS (run S10), and a whole `signoff run` on it ends in SIGNOFF PASS
-(27 checks passed, `--record`, figures in runs/signoff.csv). The top has been built again
-from synthesis to GDS (run T11), with its M5 straps cut back at the slices' edges; its
-detailed route is clean, and its first whole `signoff run` fails on setup, hold, slew, DRC in
-the power grid's via stacks, unread inputs, unlisted crossings, gate simulation and the
-missing record, each now a row in `signoff/pending`. LVS, routing, IR, power, equivalence,
-SDC, clocks, exceptions, benches, coverage and mutants pass at the top. Each figure names
-its run, and runs/runs.csv gives each run's commit (RTL frozen at 72a953d). S10 ran the flow
-of commit 46e5d56 from global routing on, on the tree stage of S8. T11 ran the flow of
-46e5d56 to its tree and of a5fba4c from global routing on; the sign-off runs used the
-`signoff` configuration of this commit.
+(27 checks passed, `--record`, figures in runs/signoff.csv). The top is being built again
+from synthesis (run T12) with a clock branch of its own for the return ports' skid registers
+(DR-27), M6 and M7 straps in place of the power grid's M5-M8 via stacks (DR-28) and a
+buffered `test_mode` net (DR-29). T12 routed globally without overflow, and the repair after
+global routing left setup at +12.3 ps and hold at +10.0 ps on global routing's parasitics.
+Its detailed route was running when these figures were written. The last whole `signoff run`
+at the top is T11's, and its failures are rows in `signoff/pending`. Each figure names its
+run, and runs/runs.csv gives each run's commit. The top's RTL changed at 8d3ffa1 (DR-30), the
+slice's last at 72a953d. S10 ran the flow of commit 46e5d56 from global routing on, on the
+tree stage of S8. T12 ran the flow of 9db6cf2 from synthesis.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,6 +36,8 @@ of commit 46e5d56 from global routing on, on the tree stage of S8. T11 ran the f
 | hold, slice, routed (sign-off) | >= 0 at every corner | +0.2 ps at FF, +5.8 ps at TT, +16.8 ps at SS | S10 |
 | core clock at SS, top (sign-off) | 1.25 ns | -61.5 ps, 3 of 23,297 endpoints (crossbar clock-gate enables) | T11 |
 | hold, top (sign-off) | >= 0 at every corner | -20.0 ps at FF (1,461 endpoints), -6.4 ps at TT (38); return port skid registers (DR-27) | T11 |
+| core clock, top, global route (flow) | setup slack >= 0 | +12.3 ps after the repair (10 ps margin) | T12 |
+| hold, top, global route (flow) | >= 0 | +10.0 ps after the repair, +0.04 ps before it | T12 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 (2 with the beat in its slot) | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
@@ -50,51 +52,49 @@ of commit 46e5d56 from global routing on, on the tree stage of S8. T11 ran the f
 | clock pin slew, slice | 60 ps at TT | 25.1 ps | S10 |
 | power, slice | (reported) | 28.21 mW at TT, workload `test=hazard` | S10 |
 | DRC, LVS, routing, slice | clean | clean | S10 |
-| DRC, LVS, routing, top | clean | LVS and routing pass; DRC fails in the power grid's via stacks (M6 width 521, V7 enclosure 111, V7 spacing and width 18, M8 spacing 2, on 237 of 1,184 windows) | T11 |
+| DRC, LVS, routing, top | clean | LVS and routing pass; DRC failed in the power grid's via stacks (652 markers on 237 of 1,184 windows), changed in T12 (DR-28) | T11 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
-| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S10); top 41 of 41 (netlist after the tree, T5) | S10, T5 |
-| flat timing, both levels | no miss | fails: setup -61.5 ps (func slow), hold -19.0 ps (func fast); 2,306 drivers without full parasitics, mostly the tree's dummy loads, so every run fails | T11, S10 |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S10); top 41 of 41 (final netlist of T11) | S10, T11 |
+| flat timing, both levels | no miss | fails: setup -61.5 ps (func slow), hold -19.0 ps (func fast) and -7.3 ps (shift fast); shift slow passes | T11, S10 |
 
 Closed:
-- RTL freeze at commit 72a953d. Both benches pass every run, and coverage (slice 100% of lines
-  and branches, top 100% of lines and 98.7% of branches) and mutants run in CI.
+- RTL freeze: the slice at commit 72a953d, the top at 8d3ffa1, where the handshake stopped
+  launching during its source half's reset (DR-30). Both benches pass every run, and coverage
+  (slice 100% of lines and branches, top 100% of lines and 98.7% of branches) and mutants run
+  in CI.
 - Slice timing (S10): the flow repairs setup (10 ps margin) and hold again on global routing's
   parasitics before detailed routing. S9, without that repair, missed setup by 55.1 ps and
   hold by 13.3 ps (runs/s10_slice_route_repair.rst).
+- Top hold after routing (DR-27): the return ports' clock gates have a repeated branch of their
+  own, whose skid registers clock 31.7 ps (SS) and 22.5 ps (FF) ahead of the spine's mean. On
+  global routing's parasitics the worst hold slack before any repair was +0.04 ps, where T11
+  read -29.5 ps, so the repair after global routing runs again at the top
+  (runs/t12_top_branch_grid.rst).
 - The top's M5 straps stop 0.45 um short of the slices' north and south edges, where T10's
   route held at 141 violations beside the dense-vector pins (DR-26).
 - Top detailed routing clean in 9 rounds (T11), the GDS written with the four slice copies.
-- Top global routing without overflow (T10, T11). Each scan chain keeps a clock leaf's
+- Top global routing without overflow (T10, T11, T12). Each scan chain keeps a clock leaf's
   registers together after the tree, and the slice's beat pins take every third M4 track.
 - Slice scan ports are buffered (sign-off's `port_buffers` passes, S8 to S10).
+- The top's sign-off configuration lists its 32 unread APB inputs under `[[allow]]` and its
+  reset, synchronizer and held-word crossings under `[[crossing]]`, each with its reason.
+  `signoff run --only structure,crossings` passed both on T11's layout, and on a copy whose
+  generated names were all renumbered.
 - Own checks: `make xcheck` (four-state reset and latency), `make scan-check-slice` and
   `scan-check-top`, `make check-targets-*`, `make check-ir-split`, `make flat-timing`, each
-  seen to fail on a bad input.
+  seen to fail on a bad input. Flat timing lists drivers without a load or a wire (the tree's
+  dummy loads, 2,338 on T11) as open instead of failing on them.
 
 Open:
-- Top hold (DR-27). The tree stage clocks the return ports' skid registers from clock gates
-  moved up to the root net. On global routing's wires the root buffer reaches them about
-  65 ps later than the placement estimate showed, and 3,902 hold endpoints fell under the
-  10 ps margin (worst -29.5 ps). The repair after global routing then congested the spine
-  and stopped the stage (EST-0005), so it is off at the top and T11 was routed without it.
-  The tree stage needs a fix before the next top run (runs/t11_top_routed.rst).
-- Top sign-off rows (`signoff/pending`, run T11): setup -61.5 ps on three crossbar clock-gate
-  enables, hold (DR-27), slew on 48 pins at SS (worst `_35134_/A`, then the `test_mode` port),
-  32 unread inputs not yet listed under `[[allow]]`, 436 crossings not yet listed as
-  `[[crossing]]` entries, and gate simulation, where the slice's own commit assertion
-  (`rtl/gru_slice.sv` line 358) fires at 3 ns in every test, from seed3 on the synthesis
-  netlist and from seed2 on the final one, while the RTL bench passes. DRC fails in the power grid's
-  M5-M8 and M6-M7 via stacks (M6 wider than 640 nm, V7 enclosure, spacing and width, M8
-  spacing), and the top has no recorded figures yet.
-- The top's own checks on T11 pass: floorplan, scan shift (41 of 41 chains on the final
-  netlist) and targets (slices' registers within 5.7 ps of the spine's mean at SS). Flat
-  timing fails, see the table. `make check-ir-split` passes: 0.644% in the slice and
-  0.543% at the top, 1.187% in all (at most 3%). The slice port budget revision and the
-  top's hand-off views are not done.
-- T11 was placed and its tree balanced on S9's timing views. S10's abstract is the same
-  file, and its mean register arrival is within 0.2 ps of S9's. The GDS merge and the
-  sign-off run read S10's layout and timing views. A `make` of the top now rebuilds it from
-  synthesis, since the libraries' content changed.
+- Top T12: detailed routing, GDS and a whole `signoff run`, which decide the rows of
+  `signoff/pending` for T11's setup, hold, slew and DRC misses.
+- Gate simulation at the top (DR-31): the top's gate simulation runs the slices as RTL from a
+  random start, and the slice's commit checker (`rtl/gru_slice.sv` line 358) can start armed
+  before any reset reaches the slice. Holding the checks until a first reset passed all 72
+  gate simulation runs in scratch, but it changes the slice's RTL and so waits for the next
+  slice build.
+- The top has no recorded sign-off figures yet (`record`).
+- The slice port budget revision and the top's hand-off views are not done.
 - Slice hold at FF passes by 0.2 ps on the dense column's inputs.
 - The ECO stage on the routed database (`flow/scripts/eco.tcl`, `make ... ECO=1`) is off:
   its new route broke the deck in S8 (12,500 DRC and 3,400 routing-rule violations), where
@@ -106,11 +106,17 @@ Open:
   every read and write alike, and the second adds -0 to a row that had no product. Only the
   RTL's own assertions, which the mutant check leaves out, see them. No bench test can fail
   on them, so none was added.
-- The top's mutant check passes and lists seven survivors in T11's run (among them bit 29 of
-  a drop counter in `rtl/gru_top.sv` line 422, the snapshot flag's clear in
-  `rtl/gru_apb_regs.sv` line 181, and the crossbar's first-entry load in
-  `rtl/gru_return_xbar.sv` line 46). They have not been traced yet, and no test has been
-  added for them.
+- The top's mutant check passes with 27 of 30 mutants caught (18 of 20 control), after two
+  bench checks were added (the drain's round-robin order, and the counters during core
+  resets). Five survive. Three cannot change a top port: a one-row beat's split of 5 in
+  place of 4 (`rtl/gru_slice.sv`), the skid head's load while empty
+  (`rtl/gru_return_xbar.sv`) and a beat ready during a drain, which the spine never offers
+  (the slice bench catches that one). Bit 29 of a drop counter needs 2^29 drops. The fifth
+  brings the first snapshot after an APB reset one `pclk` cycle early, which the
+  specification leaves free. Each was compared with the design port by port on every edge
+  in scratch runs.
+- The synthesis merges the four slices' reset registers into one flip-flop that drives all
+  four `rst_n` pins, where the plan has one stage for each slice.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
   at 1. The flat timing script holds the scan enable at the flip-flops instead; the sign-off
   command times those registers itself.
@@ -146,11 +152,10 @@ The flow's stages start from the last database whose inputs have not changed. A 
 checkout dates every file anew, so `make signoff` first dates back each file whose content is
 the one recorded when build/ was last completed (scripts/input_stamps.sh).
 
-CI (`.ci/run`) passed in a clean clone with an empty HOME at commit d362b83 ("ci: 11 passed,
-0 failed") in 31 minutes, run at the lowest priority beside an 8-thread detailed route. The
-top's placement stages now skip their metric reports (16 minutes for the top's lane, against
-61 at 4dd6bff). The slice through global placement (11 minutes), then the top's placement on
-trial slice views (16) and its early sign-off (4) set the time. CI aims at 20 minutes and is
+CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 8f5265e ("ci: 11 passed,
+0 failed") in 28 minutes, run at the lowest priority beside the top's tree and global route
+stages (T12). The slice through global placement (11 minutes), then the top's placement on
+trial slice views (13) and its early sign-off (4) set the time. CI aims at 20 minutes and is
 not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
