@@ -271,14 +271,15 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        buffer reaches those gates 65 ps later than the placement estimate showed, and 3,902
        hold endpoints missed by up to 29.5 ps (T11). Their repair congested the spine.
      - high
-     - The gates get a branch of their own from the clock port's buffer, with repeaters at
-       most 40 um apart, so that its delay is set by buffers and not by one long wire. Delay
-       buffers at its head would bring the skid registers to 20 ps ahead of the spine's mean
-       (``RETURN_CLOCK_LEAD``), but in T12 the branch without them reached the registers
-       4.4 ps after the mean at SS and 0.1 ps after it at FF. The tree stage's hold repair
-       then buffered the port inputs on placement parasitics, which this branch keeps once
-       routed. The repair after global routing is on again.
-     - run T11 (``runs/t11_top_routed.rst``), run T12 (``runs/t12_top_branch_grid.rst``)
+     - The gates get a branch of their own from the clock port's buffer, ahead of the
+       spine's delay buffers, with repeaters at most 40 um apart, so that its delay is set by
+       buffers and not by one long wire. Delay buffers at its head bring the skid registers
+       to about 20 ps ahead of the spine's mean (``RETURN_CLOCK_LEAD``), after which the
+       slices are balanced again. Joined to the spine's delay buffers instead (T12a), the
+       branch reached the registers at the mean, the port inputs took thousands of hold
+       buffers and global routing overflowed. The repair after global routing is on again.
+     - run T11 (``runs/t11_top_routed.rst``), runs T12a and T12
+       (``runs/t12_top_branch_grid.rst``): hold +0.04 ps before any repair at global route
    * - DR-28
      - The top's power grid joined its M5 straps to the M8 straps in one via stack. Its M6
        pads were as tall as an M8 strap (1.6 um, against the deck's 0.64 um), and its M7
