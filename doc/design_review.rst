@@ -306,7 +306,11 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        found 30 captures within 1.25 ns of a change.
      - high
      - ``gru_cdc_handshake`` launches no word during its source half's reset.
-     - the same scratch simulation (no torn capture); no bench test yet
+     - the same scratch simulation (no torn capture). The ``resets`` run reads the counters
+       across 48 core resets, but without wire delays every bit is captured at once and no
+       torn word appears: it fails on the old handshake only with a skew model in scratch
+       runs. An assertion in ``gru_cdc_handshake`` that the held word changes only with a
+       request toggle failed on the old line in scratch and waits for the next top build.
    * - DR-31
      - The top's gate simulation runs the slices as RTL from a random start. The slice's
        commit checker (``rtl/gru_slice.sv``) can start armed before any reset reaches the

@@ -1375,6 +1375,79 @@ module gru_top_tb;
         end
     endtask
 
+    // Read the snapshot registers back to back across one core reset alone. The counts are held
+    // still before the reset, so each snapshot field can read only its count or 0, and once it
+    // reads 0 it stays 0. Any other value is torn from two snapshots. The first read completes
+    // before rst_n falls and must give the count.
+    task automatic read_across_core_reset(input int reset_cycle, input int read_phase, input int first_register,
+                                          output int zero_reads);
+        int held [9];
+        bit cleared [9];
+        bit core_down;
+        longint fall;
+
+        // Take the counts as the snapshots must give them
+        for (int n = 0; n < 4; n++) begin
+            held[n] = accepted[n];
+            held[4 + n] = drops[n];
+        end
+        held[8] = 0;
+        for (int s = 0; s < 4; s++) begin
+            held[8] |= int'(error_flags[s]) << (4 + s);
+        end
+        cleared = '{default: 0};
+        core_down = 0;
+        zero_reads = 0;
+        fall = -1;
+
+        @(posedge pclk);
+        fork
+            // Drop rst_n in the chosen clk cycle of the fifth pclk period
+            begin
+                repeat (4) @(posedge pclk);
+                #(clk_period_ns * reset_cycle);
+                core_reset(1'b0);
+                fall = cycle;
+            end
+
+            // Read BEAT_COUNT, DROP_COUNT and STATUS in turn
+            begin
+                repeat (read_phase) @(posedge pclk);
+                for (int k = 0; k < 6; k++) begin
+                    logic [11:0] addr;
+                    logic [31:0] rdata;
+                    logic [31:0] field;
+                    bit slverr;
+                    int r;
+
+                    r = (first_register + k) % 9;
+                    addr = (r < 4) ? ADDR_BEAT_COUNT + 12'(4 * r) : (r < 8) ? ADDR_DROP_COUNT + 12'(4 * (r - 4)) : ADDR_STATUS;
+                    apb_read(addr, rdata, slverr);
+                    field = (r == 8) ? rdata & 32'hF0 : rdata;
+                    if (slverr || (r == 8 && (rdata & 32'hFFFF_FF0C) != 0)) begin
+                        fail($sformatf("read of %03x across a core reset gave %08x slverr %0b", addr, rdata, slverr));
+                    end
+                    if (k == 0 && field != 32'(held[r])) begin
+                        fail($sformatf("read of %03x before a core reset gave %08x, expected %08x", addr, rdata, held[r]));
+                    end else if (field == 0) begin
+                        cleared[r] = 1;
+                        zero_reads++;
+                    end else if (field != 32'(held[r])) begin
+                        fail($sformatf("read of %03x across a core reset gave %08x, only %08x or 0 can be read", addr, rdata,
+                                       held[r]));
+                    end else if (cleared[r] || core_down) begin
+                        fail($sformatf("read of %03x across a core reset gave %08x after it had read 0", addr, rdata));
+                    end
+                    if (r == 8 && !rdata[1] && fall >= 0) begin
+                        core_down = 1;
+                        cleared = '{default: 1};
+                    end
+                end
+            end
+        join
+        wait (cycle >= fall + longint'(RESET_NS / clk_period_ns));
+    endtask
+
     // Resets alone and together, in mid-traffic and from a random start
     task automatic run_resets();
         logic [31:0] rdata;
@@ -1466,6 +1539,29 @@ module gru_top_tb;
         illegal_slices = 4'b0000;
         core_reset(1'b1);
         wait_core_ready();
+
+        // Snapshot reads across core resets alone, with rst_n falling in each of the eight clk
+        // cycles of a pclk period and the reads in each of the three pclk cycles of an access
+        $display("cycle %0d: snapshot reads across core resets", cycle);
+        illegal_slices = 4'b1111;
+        illegal_percent = 30;
+        for (int step = 0; step < 48; step++) begin
+            int zero_reads;
+
+            sources(30 + 3 * step, 100, ROUTE_RANDOM);
+            wait_sources_done(2000);
+            repeat (40) @(posedge clk);
+            repeat (SNAPSHOT_AGE_PCLK) @(posedge pclk);
+            read_across_core_reset(step % 8, (step / 8) % 3, step % 9, zero_reads);
+            $display("cycle %0d: core reset %0d, rst_n in clk cycle %0d, reads from pclk phase %0d, %0d of 6 read 0",
+                     cycle, step, step % 8, (step / 8) % 3, zero_reads);
+            if (zero_reads == 0) begin
+                fail($sformatf("no read after core reset %0d reached pclk read 0", step));
+            end
+            core_reset(1'b1);
+            wait_core_ready();
+        end
+        illegal_slices = 4'b0000;
 
         // Core reset alone during a drain, busy until the clear ends
         $display("cycle %0d: core reset alone during a drain", cycle);
