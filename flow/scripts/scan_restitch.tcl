@@ -27,7 +27,6 @@ proc restitch_chain {index} {
     set feeds [dict create]
     set visited [dict create]
     set last_net ""
-    set end ""
     while {1} {
         # Search forward through buffers for the next scan input or the port;
         # each entry is a net and the first pin taken from the starting net
@@ -72,8 +71,7 @@ proc restitch_chain {index} {
             if {![llength $flops]} {
                 break
             }
-            set end [expr {$item eq "" ? $out_port : $item}]
-            return [list $flops $feeds $last_net $end]
+            return [list $flops $feeds $last_net [restitch_end $out_port]]
         }
         if {[dict exists $visited [$item getName]]} {
             utl::error FLW 942 "Scan chain $index loops at [$item getName]."
@@ -88,6 +86,25 @@ proc restitch_chain {index} {
         set last_net $net
     }
     utl::error FLW 944 "Scan chain $index does not reach scan_out\[$index\]."
+}
+
+# Return the pin to move when a chain gets a new last flip-flop: the input of
+# the buffer that drives the scan_out port alone, or else the port itself.
+# Run T12 moved the first pin on the way to the port instead, which was a
+# repair buffer shared with functional loads, and so rewired a data input of
+# the crossbar to another flip-flop (sign-off's equivalence check).
+proc restitch_end {out_port} {
+    set port_net [$out_port getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $out_port
+    }
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $out_port
+        }
+    }
+    return [[$driver getInst] findITerm A]
 }
 
 # Remove buffers whose output drives nothing any more
