@@ -320,3 +320,13 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        runs in scratch. It changes ``rtl/gru_slice.sv``, so it waits for the next slice
        build.
      - sign-off ``gatesim`` at the top
+   * - DR-32
+     - The tree stage's scan restitch moved, when a chain got a new last flip-flop, the first
+       pin on the way from the old one to ``scan_out``. For chain 35 that was a placement
+       repair buffer that also feeds the crossbar, so one data bit for slice 1 came from
+       another register (T12). Sign-off's equivalence check and the workload bench on the
+       final netlist fail.
+     - high
+     - The restitch moves only the buffer that drives the ``scan_out`` port alone, or the
+       port itself. Not yet run in a flow.
+     - sign-off ``equiv`` on the next top run

@@ -110,4 +110,66 @@ hold buffers, in 4 minutes.
 Detailed routing
 ----------------
 
-Running.
+Detailed routing finished clean in 10 rounds and 1 hour 53 minutes with 12 threads (peak
+23.0 GB). The violations left after the fourth round sat at the spine's east edge beside the
+north-east slice's beat pins (x 199 um, y 209 to 229 um), where T10 had overflowed:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20557.
+    [INFO DRT-0199]   Number of violations = 3837.
+    [INFO DRT-0199]   Number of violations = 3599.
+    ...
+    [INFO DRT-0199]   Number of violations = 96.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report reads 46,679 instances, 6,957 um2 of standard cells (15,702 repair and 1,170
+clock buffers), a setup slack of -14.63 ps and a hold slack of -6.35 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/gru_top.toml -j 11`` on T12:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    FAIL  slack        22 of 30 items passed
+            fail setup/func/SS: -0.014627 ns, u_return_xbar.g_port[1].count[1] to u_return_xbar.g_slice[1].g_entry[1].stored[31]/D; 10 of 23297 endpoints miss
+            fail hold/func/FF: -0.007685 ns, ret3_valid to u_return_xbar.g_port[3].count[1]/D; 32 of 22999 endpoints miss
+            fail hold/func/SS: -0.001003 ns, u_snapshot_crossing.dst_data[61] to drop_count[50]/SI; 1 of 22999 endpoints miss
+            fail output_setup/func/SS: -0.004274 ns, u_slice_se/scan_out[6] to scan_out[22]
+            (the same hold misses in mode shift, and -0.8 ps at TT)
+    FAIL  electrical   (slew: 15 pins over at SS, worst wire7687/A 0.355 ns, at most 0.32)
+    FAIL  equiv        4 of 6 items passed
+            fail registers: 3 of 10307 registers' next states differ from the synthesised netlist:
+                 u_return_xbar.g_slice[1].g_entry[0..2].stored[307]
+            fail macros: 1 of 2668 macro inputs differ from the synthesised netlist: u_slice_ne/beat_data[376]
+    ERROR power, ir    the workload test=workload fails on the final netlist: BENCH FAIL cycle 3345:
+                       slice 3 word 2: expected ...42b60000, seen ...42800000
+
+Against T11, the return ports' hold miss (-20.0 ps, 1,461 endpoints) and the crossbar's
+enable setup miss (-61.5 ps) are gone, the slew misses fell from 48 pins to 15 and
+``test_mode`` is no longer among them. What is left is small and spread: setup on the count
+to crossbar data paths, hold at FF on the ``ret3_valid`` inputs of the port counters, which
+are on the spine's tree, and one shift path.
+
+The equivalence failure is a fault of the project's scan restitch in the tree stage
+(``flow/scripts/scan_restitch.tcl``). When a chain gets a new last flip-flop, the script
+moved the first pin on the way from the old last flip-flop to ``scan_out``. For chain 35 that
+pin was the input of a placement repair buffer, ``load_slew13766``, which also feeds the
+crossbar: in ``3_place.odb`` its input is ``g_port[3].first_entry[307]/QN``, and from
+``4_1_cts.odb`` on it is ``g_port[2].first_entry[303]/QN``. One bit of the crossbar's data
+for slice 1 is therefore taken from the wrong register, which the workload bench sees at the
+final netlist. The script now moves only the buffer that drives the port alone, or the port
+itself. The change has not yet run in a flow, and T12's layout is not fit for hand-off.
+
+Own checks on T12: ``scan-check-top`` passes (41 of 41 chains). ``make flat-timing`` fails in
+all four runs: setup -14.6 ps and hold -1.0 ps (func slow), hold -4.1 ps (func fast), hold
+-1.0 ps (shift slow) and -4.1 ps (shift fast), with no driver left unannotated and 2,338 open
+drivers. The hand-off views (``make handoff``) were written from T12.

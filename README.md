@@ -8,34 +8,36 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top after detailed placement, run T11](doc/images/gru_top_placed.png)
+![gru_top after detailed placement, run T12](doc/images/gru_top_placed.png)
 
-*`gru_top` after detailed placement (run T11): four slice copies, R0 in the west column and MY
-in the east, the spine up the middle with its M5 straps, the return ports on the south edge
-under it and each column's dense-vector pins above and below it. The routed slice (run S10)
+*`gru_top` after detailed placement (run T12): four slice copies, R0 in the west column and MY
+in the east, under the M7 straps and the M8 mesh, the spine up the middle, the return ports on
+the south edge under it and each column's dense-vector pins above and below it. The routed slice (run S10)
 is in doc/images/gru_slice_routed.png. Written by scripts/layout_picture.tcl.*
 
 ## Status
 
 The design is **not signed off**: the slice is, the top is not. The slice has been through
 the whole flow to GDS (run S10), and a whole `signoff run` on it ends in SIGNOFF PASS
-(27 checks passed, `--record`, figures in runs/signoff.csv). The top is being built again
-from synthesis (run T12) with a clock branch of its own for the return ports' skid registers
-(DR-27), M6 and M7 straps in place of the power grid's M5-M8 via stacks (DR-28) and a
-buffered `test_mode` net (DR-29). T12 routed globally without overflow, and the repair after
-global routing left setup at +12.3 ps and hold at +10.0 ps on global routing's parasitics.
-Its detailed route was running when these figures were written. The last whole `signoff run`
-at the top is T11's, and its failures are rows in `signoff/pending`. Each figure names its
-run, and runs/runs.csv gives each run's commit. The top's RTL changed at 8d3ffa1 (DR-30), the
-slice's last at 72a953d. S10 ran the flow of commit 46e5d56 from global routing on, on the
-tree stage of S8. T12 ran the flow of 9db6cf2 from synthesis.
+(27 checks passed, `--record`, figures in runs/signoff.csv). The top was built again from
+synthesis to GDS (run T12) with a clock branch of its own for the return ports' skid
+registers (DR-27), M6 and M7 straps in place of the power grid's M5-M8 via stacks (DR-28), a
+buffered `test_mode` net (DR-29) and the repair after global routing. Its detailed route is
+clean, and sign-off's setup, hold and slew misses fell to a few picoseconds. But T12's
+netlist is not equivalent to its synthesis: the tree stage's scan restitch rewired one
+crossbar data bit (DR-32), so sign-off's equivalence, power and IR checks fail and the layout
+is not fit for hand-off. The restitch is fixed and waits for the next top run. Each figure
+names its run, and runs/runs.csv gives each run's commit. The top's RTL changed at 8d3ffa1
+(DR-30), the slice's last at 72a953d. S10 ran the flow of commit 46e5d56 from global routing
+on, on the tree stage of S8. T12 ran the flow of 9db6cf2 from synthesis, and its sign-off
+used the configuration of commit 84ebb45.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | +8.5 ps | S10 |
 | hold, slice, routed (sign-off) | >= 0 at every corner | +0.2 ps at FF, +5.8 ps at TT, +16.8 ps at SS | S10 |
-| core clock at SS, top (sign-off) | 1.25 ns | -61.5 ps, 3 of 23,297 endpoints (crossbar clock-gate enables) | T11 |
-| hold, top (sign-off) | >= 0 at every corner | -20.0 ps at FF (1,461 endpoints), -6.4 ps at TT (38); return port skid registers (DR-27) | T11 |
+| core clock at SS, top (sign-off) | 1.25 ns | -14.6 ps, 10 of 23,297 endpoints (port counters to crossbar data); T11: -61.5 ps | T12 |
+| hold, top (sign-off) | >= 0 at every corner | -7.7 ps at FF (32 endpoints, `ret3_valid` to the port counters), -1.0 ps at SS and -0.8 ps at TT (one shift path); T11: -20.0 ps at FF on 1,461 | T12 |
 | core clock, top, global route (flow) | setup slack >= 0 | +12.3 ps after the repair (10 ps margin) | T12 |
 | hold, top, global route (flow) | >= 0 | +10.0 ps after the repair, +0.04 ps before it | T12 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
@@ -52,10 +54,11 @@ tree stage of S8. T12 ran the flow of 9db6cf2 from synthesis.
 | clock pin slew, slice | 60 ps at TT | 25.1 ps | S10 |
 | power, slice | (reported) | 28.21 mW at TT, workload `test=hazard` | S10 |
 | DRC, LVS, routing, slice | clean | clean | S10 |
-| DRC, LVS, routing, top | clean | LVS and routing pass; DRC failed in the power grid's via stacks (652 markers on 237 of 1,184 windows), changed in T12 (DR-28) | T11 |
+| DRC, LVS, routing, top | clean | detailed route clean in 10 rounds; sign-off DRC, LVS and routing: see below | T12 |
+| equivalence, top (sign-off) | final netlist equivalent to synthesis | fails: 3 registers and one slice input take one crossbar bit from the wrong register (DR-32) | T12 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
-| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S10); top 41 of 41 (final netlist of T11) | S10, T11 |
-| flat timing, both levels | no miss | fails: setup -61.5 ps (func slow), hold -19.0 ps (func fast) and -7.3 ps (shift fast); shift slow passes | T11, S10 |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S10); top 41 of 41 (final netlist of T12) | S10, T12 |
+| flat timing, both levels | no miss | fails: setup -14.6 ps and hold -1.0 ps (func slow), hold -4.1 ps (func fast, shift fast), hold -1.0 ps (shift slow) | T12, S10 |
 
 Closed:
 - RTL freeze: the slice at commit 72a953d, the top at 8d3ffa1, where the handshake stopped
@@ -68,11 +71,14 @@ Closed:
 - Top hold after routing (DR-27): the return ports' clock gates have a repeated branch of their
   own, whose skid registers clock 31.7 ps (SS) and 22.5 ps (FF) ahead of the spine's mean. On
   global routing's parasitics the worst hold slack before any repair was +0.04 ps, where T11
-  read -29.5 ps, so the repair after global routing runs again at the top
-  (runs/t12_top_branch_grid.rst).
+  read -29.5 ps, and sign-off on T12 no longer finds the return ports' hold misses (T11:
+  -20.0 ps on 1,461 endpoints) (runs/t12_top_branch_grid.rst).
+- `test_mode` is buffered (DR-29): T12's slew misses are 15 pins of at most 0.355 ns, none on
+  `test_mode` (T11: 48 pins, 0.93 ns).
 - The top's M5 straps stop 0.45 um short of the slices' north and south edges, where T10's
   route held at 141 violations beside the dense-vector pins (DR-26).
-- Top detailed routing clean in 9 rounds (T11), the GDS written with the four slice copies.
+- Top detailed routing clean in 9 rounds (T11) and 10 rounds (T12, 12 threads, 1 h 53 min),
+  the GDS written with the four slice copies.
 - Top global routing without overflow (T10, T11, T12). Each scan chain keeps a clock leaf's
   registers together after the tree, and the slice's beat pins take every third M4 track.
 - Slice scan ports are buffered (sign-off's `port_buffers` passes, S8 to S10).
@@ -86,15 +92,26 @@ Closed:
   dummy loads, 2,338 on T11) as open instead of failing on them.
 
 Open:
-- Top T12: detailed routing, GDS and a whole `signoff run`, which decide the rows of
-  `signoff/pending` for T11's setup, hold, slew and DRC misses.
+- T12's final netlist is not equivalent to its synthesis (DR-32). The tree stage's scan
+  restitch moved the input of a placement repair buffer on the way to `scan_out[35]`, which
+  also feeds the crossbar, so one data bit for slice 1 comes from
+  `g_port[2].first_entry[303]` instead of `g_port[3].first_entry[307]`. Sign-off's
+  equivalence check fails, and its power and IR checks stop because the workload bench fails
+  on the final netlist. `flow/scripts/scan_restitch.tcl` now moves only the port's own
+  buffer; the change has not yet run in a flow, and the top needs a new tree stage and route.
+- Top timing on T12 (sign-off): setup -14.6 ps at SS on 10 endpoints from the port counters to
+  the crossbar's data, hold -7.7 ps at FF on 32 `ret3_valid` inputs of the port counters, which
+  sit on the spine's tree, hold -1.0 ps on one shift path, output setup -4.3 ps on
+  `scan_out[22]`, and slew on 15 pins at SS. The ECO stage is off, so none was repaired after
+  routing.
 - Gate simulation at the top (DR-31): the top's gate simulation runs the slices as RTL from a
   random start, and the slice's commit checker (`rtl/gru_slice.sv` line 358) can start armed
   before any reset reaches the slice. Holding the checks until a first reset passed all 72
   gate simulation runs in scratch, but it changes the slice's RTL and so waits for the next
   slice build.
 - The top has no recorded sign-off figures yet (`record`).
-- The slice port budget revision and the top's hand-off views are not done.
+- The slice port budget revision is not done. `make handoff` ran on T12 and wrote every view,
+  but T12's netlist is not fit for hand-off (DR-32).
 - Slice hold at FF passes by 0.2 ps on the dense column's inputs.
 - The ECO stage on the routed database (`flow/scripts/eco.tcl`, `make ... ECO=1`) is off:
   its new route broke the deck in S8 (12,500 DRC and 3,400 routing-rule violations), where
