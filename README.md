@@ -99,6 +99,10 @@ Open:
   equivalence check fails, and its power and IR checks stop because the workload bench fails
   on the final netlist. `flow/scripts/scan_restitch.tcl` now moves only the port's own
   buffer; the change has not yet run in a flow, and the top needs a new tree stage and route.
+- Sign-off's RTL check on T12 fails as well: besides the crossbar bit of DR-32, it cannot pair
+  `control_drain[0]` and `core_idle` with the RTL, since synthesis merged `control_drain[3:0]`
+  into one flip-flop and left two registers unnamed. T11's synthesis passed the same check.
+  Not yet traced further.
 - Top timing on T12 (sign-off): setup -14.6 ps at SS on 10 endpoints from the port counters to
   the crossbar's data, hold -7.7 ps at FF on 32 `ret3_valid` inputs of the port counters, which
   sit on the spine's tree, hold -1.0 ps on one shift path, output setup -4.3 ps on
