@@ -171,7 +171,13 @@ Icarus Verilog 13 and Python 3. Nothing else is downloaded.
 
 The flow's stages start from the last database whose inputs have not changed. A fresh
 checkout dates every file anew, so `make signoff` first dates back each file whose content is
-the one recorded when build/ was last completed (scripts/input_stamps.sh).
+the one recorded when build/ was last completed (scripts/input_stamps.sh). The flow's stage
+rules depend on the previous stage's database and the design files, but not on the hook
+scripts under flow/gru_top, flow/gru_slice and flow/scripts. After a change to one of
+those, remove that stage's database (for the top's tree stage,
+build/gru_top/results/asap7/gru_top/base/4_1_cts.odb) so that it and every later stage run
+again. The restitch fix of DR-32 is such a change: the next top run starts by removing
+T12's `4_1_cts.odb`.
 
 CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 8f5265e ("ci: 11 passed,
 0 failed") in 28 minutes, run at the lowest priority beside the top's tree and global route
