@@ -289,7 +289,7 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - M6 straps (0.288 um) and M7 straps (0.288 um, over the slices too) carry M5 up to M8
        one layer at a time. The slice grid only joins the slices' M6 pins to the M7 straps,
        and its halo keeps the M6 straps 1.08 um clear of the slices' east and west edges.
-     - run T12 (``runs/t12_top_branch_grid.rst``)
+     - run T12 (``runs/t12_top_branch_grid.rst``): sign-off DRC clean on 237 of 1,184 windows
    * - DR-29
      - ``test_mode`` is held at 0 by case analysis in the flow, so the flow gave the port
        no buffer and its net no buffer tree. The net spans the die, and the port read a
@@ -298,7 +298,8 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The flow constraints leave ``test_mode`` free and untimed (``set_false_path -from``),
        so that it is buffered and repaired like any input. Each mode's own constraints
        still hold it.
-     - run T12 (``runs/t12_top_branch_grid.rst``)
+     - run T12 (``runs/t12_top_branch_grid.rst``): 15 pins over at SS, worst 0.355 ns, none on
+       ``test_mode``
    * - DR-30
      - While the core reset acts in ``clk`` and not yet in ``pclk``, the snapshot
        handshake's ready is 1 and its held word reloads every cycle, so a ``pclk`` capture
