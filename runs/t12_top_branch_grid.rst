@@ -157,7 +157,8 @@ The rest of the run:
 
 ::
 
-    PASS  drc          (237 of 1,184 windows; the only item left was the stale pending row)
+    FAIL  drc          3 of 4 items passed (237 of 1,184 windows)
+            fail pending/rule/*: nothing fails under the pending row gru_top:drc:rule/*: remove the row
     PASS  lvs          7 of 7 items passed
     PASS  routing      6 of 6 items passed
     FAIL  clocks       14 of 16 items passed
