@@ -23,7 +23,8 @@ the whole flow to GDS (run S10), and a whole `signoff run` on it ends in SIGNOFF
 synthesis to GDS (run T12) with a clock branch of its own for the return ports' skid
 registers (DR-27), M6 and M7 straps in place of the power grid's M5-M8 via stacks (DR-28), a
 buffered `test_mode` net (DR-29) and the repair after global routing. Its detailed route is
-clean, and sign-off's setup, hold and slew misses fell to a few picoseconds. But T12's
+clean, sign-off's DRC, LVS and routing checks pass, its setup and hold misses fell to
+14.6 ps and 7.7 ps and its slew misses to 15 pins. But T12's
 netlist is not equivalent to its synthesis: the tree stage's scan restitch rewired one
 crossbar data bit (DR-32), so sign-off's equivalence, power and IR checks fail and the layout
 is not fit for hand-off. The restitch is fixed and waits for the next top run. Each figure
