@@ -183,11 +183,11 @@ build/gru_top/results/asap7/gru_top/base/4_1_cts.odb) so that it and every later
 again. The restitch fix of DR-32 is such a change: the next top run starts by removing
 T12's `4_1_cts.odb`.
 
-CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 8f5265e ("ci: 11 passed,
-0 failed") in 28 minutes, run at the lowest priority beside the top's tree and global route
-stages (T12). The slice through global placement (11 minutes), then the top's placement on
-trial slice views (13) and its early sign-off (4) set the time. CI aims at 20 minutes and is
-not there yet.
+CI (`.ci/run`) passed in a clean clone with an empty HOME at commit 5db2a09 ("ci: 11 passed,
+0 failed") in 41 minutes, beside the top's 11-job sign-off run, and at 8f5265e in 28 minutes
+beside the top's tree and global route stages. The slice through global placement, then the
+top's placement on trial slice views and its early sign-off set the time. CI aims at 20
+minutes and is not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
