@@ -69,9 +69,16 @@ set_input_delay {*}$outside -min 0 [get_ports control_*]
 set_output_delay {*}$outside -max $output_budget [get_ports status_*]
 set_output_delay {*}$outside -min 0 [get_ports status_*]
 
-# Dense-vector column
+# Dense-vector column. The input's early budget was revised once from the
+# first flat timing across both levels (run T13, fast corner): with 0 ps here
+# the south-west copy's dense inputs missed hold by 0.5 ps flat and by 3.6 ps
+# at the top's sign-off, where an RVT BUFx2 input buffer replaces the flow's
+# BUFx4 driving cell. The slice now holds data that comes 20 ps before its
+# mean register arrival, which leaves the top 15 ps or more and the 4 to 6 ps
+# by which hold in a block reads worse flat than alone.
+set dense_in_early_budget -20
 set_input_delay {*}$outside -max $input_budget [get_ports dense_in_*]
-set_input_delay {*}$outside -min 0 [get_ports dense_in_*]
+set_input_delay {*}$outside -min $dense_in_early_budget [get_ports dense_in_*]
 set_output_delay {*}$outside -max $output_budget [get_ports dense_out_*]
 set_output_delay {*}$outside -min 0 [get_ports dense_out_*]
 

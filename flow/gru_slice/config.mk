@@ -89,15 +89,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_global_route.tcl
 # in 14 minutes. An earlier trial had stopped it after 18 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
 export ROUTE_SETUP_MARGIN = 10
+export ROUTE_SLEW_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # Threshold voltage swaps on the routed database, before the filler cells
-# (flow/scripts/eco.tcl). The stage is off for the slice, which S10 closed
-# without it. Its earlier form added cells and routed again: in run S8 its new
-# route broke the deck in 12,500 places and the routing rules in 3,400.
-ECO ?= 0
+# (flow/scripts/eco.tcl), which move no wire. The stage was off for S10, which
+# closed without it. S11, with the dense inputs' revised hold budget, read at
+# sign-off -6.6 ps of hold at FF on a scan hop from a flip-flop straight to the
+# next scan input, and three pins up to 0.3247 ns against the 0.32 ns slew
+# limit, so the slice swaps flip-flops and the drivers of slow nets too. Its
+# buffer step stays off: an earlier form that added cells and routed every net
+# again (run S8) broke the deck in 12,500 places and the routing rules in 3,400.
+ECO ?= 1
 ifeq ($(ECO),1)
 export PRE_FILLCELL_TCL = $(SHARED_FLOW_DIR)/eco.tcl
 endif
@@ -106,8 +111,17 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_GUARD = 15
 export ECO_SETUP_GUARD = 30
+export ECO_SWAP_FLOPS = 1
+export ECO_SWAPS_PER_PATH = 1
+export ECO_SLEW_SWAPS = 1
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 10
+export ECO_BUFFERS = 0
 export ECO_ROUNDS = 10
 
 # Run
 export NUM_CORES ?= 4
 export OR_SEED = 7
+
+# The filler stage is redone when its hook changes too
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

@@ -9,3 +9,7 @@ source $::env(SLICE_SDC)
 
 # Setup margin of the repair after global routing (config.mk)
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
+
+# Transition margin of the same repair. S11, built without it, read three pins
+# at sign-off up to 0.3247 ns against the 0.32 ns limit.
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)

@@ -113,6 +113,18 @@ export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_GUARD = 15
 export ECO_SETUP_GUARD = 30
 export ECO_ROUNDS = 10
+# Buffers on the routed database for what the swaps cannot mend: in run T13
+# hold at the RVT input buffers of the dense ports, the transition on four long
+# APB port nets and the output setup of scan_out[22]
+export ECO_BUFFERS ?= 1
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_COST = 40
+export ECO_PORT_CELL = BUFx6f_ASAP7_75t_R
+export ECO_PORT_LENGTH = 100
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 15
+export ECO_PORT_SETUP_MARGIN = 20
+export ECO_NEIGHBOUR = 1.0
 
 # Final report. The platform gives M8 and M9 no resistance, which stops the
 # drop analysis, so they get the extraction rules' figures.
