@@ -24,3 +24,8 @@ T11,gru_top,a5fba4c (synthesis to tree from 46e5d56),"detailed route, 0 violatio
 T12a,gru_top,8f5265e,"global route with congestion, stopped",,,"-64.4 before the tree stage's hold repair (placement RC)","about 29,000 units over the south-west slice",,,runs/t12_top_branch_grid.rst
 T12,gru_top,9db6cf2,"GDS and sign-off; equivalence fails (scan restitch, DR-32)",-14.6 (sign-off func SS),-93.0 (flow final),-7.7 (sign-off FF),0,"0 (router), sign-off see record",6957,runs/t12_top_branch_grid.rst
 T13,gru_top,9ea0488 (tree stage to GDS on the placement of 9db6cf2),"GDS and sign-off; ECO swaps; hold, output setup and slew open","+7.7 (flow final, after ECO); sign-off setup passes",0.0 (flow final),-3.6 (sign-off FF),0,"0 (router), sign-off DRC clean",6957,runs/t13_top_restitch_eco.rst
+S11,gru_slice,6b4bdd3 RTL; flow d30a24f without its ECO and slew-margin changes,"GDS and sign-off, revised dense-input budget",+4.3 (flow final),0,-6.6 (sign-off FF),0,clean,4520,runs/s11_s12_slice_budget.rst
+T14,gru_top,T13's routed database; ECO buffer step (scratch),"ECO detailed route stopped (DRT-1231, third round)",,,,,,,runs/t14_t15_top_eco_buffers.rst
+S12,gru_slice,d30a24f (from S11's tree stage),"GDS and sign-off (SIGNOFF FAIL on slack only; OPEN with the pending rows)",-3.3 (sign-off func SS),-5.8,-0.07 (sign-off FF),0,clean,4522,runs/s11_s12_slice_budget.rst
+T15,gru_top,d30a24f (ECO buffer step on T13's routed database),"GDS; partial sign-off","met (sign-off, output delay included)",0,-0.4 (sign-off FF),0,"723 (router), sign-off routing passes, DRC not run",,runs/t14_t15_top_eco_buffers.rst
+T16,gru_top,T13's layout (9ea0488) with S12's slice,"GDS (re-merged) and sign-off","-29.4 (output delay of scan_out[22]); registers met",-29.4,-6.1 (sign-off FF),0,T16_DRC,6957,runs/s11_s12_slice_budget.rst

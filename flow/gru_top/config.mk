@@ -115,8 +115,12 @@ export ECO_SETUP_GUARD = 30
 export ECO_ROUNDS = 10
 # Buffers on the routed database for what the swaps cannot mend: in run T13
 # hold at the RVT input buffers of the dense ports, the transition on four long
-# APB port nets and the output setup of scan_out[22]
-export ECO_BUFFERS ?= 1
+# APB port nets and the output setup of scan_out[22]. The step is off: in runs
+# T14 and T15 (runs/t14_t15_top_eco_buffers.rst) the router stopped on a pin
+# without access (DRT-1231) and, once that net was routed again, ended at 723
+# violations around the placement buffer trees that had lost their wires as
+# neighbours of a new buffer. Set ECO_BUFFERS=1 to try it.
+export ECO_BUFFERS ?= 0
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_COST = 40
 export ECO_PORT_CELL = BUFx6f_ASAP7_75t_R

@@ -101,11 +101,14 @@ proc eco_round {side margin guard from to} {
     if {$side eq "min" && [info exists ::env(ECO_SLEW_SWAPS)] && $::env(ECO_SLEW_SWAPS)} {
         set slew_cap [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
     }
+    # The paths' output pins are read first: a slack query on the other side
+    # updates the timing and leaves the paths found stale (reading one after
+    # that crashed the session)
     set paths [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $margin]
-    set outputs [dict create]
+    set path_pins [list]
     foreach path $paths {
-        set taken 0
+        set pins [list]
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
@@ -115,8 +118,18 @@ proc eco_round {side margin guard from to} {
             if {[string match ICG* $master] || (!$::eco_swap_flops && [string match *DF* $master])} {
                 continue
             }
+            lappend pins [list [get_full_name [$pin instance]] [get_full_name $pin] $master]
+        }
+        lappend path_pins $pins
+    }
+    set outputs [dict create]
+    foreach pins $path_pins {
+        set taken 0
+        foreach entry $pins {
+            lassign $entry inst_name pin_name master
             if {$per_path} {
                 # Only cells that can be swapped count towards the path's share
+                set pin [sta::find_pin $pin_name]
                 if {[eco_variant $master $from $to] eq "" || [get_property $pin $other] < $guard} {
                     continue
                 }
@@ -128,7 +141,7 @@ proc eco_round {side margin guard from to} {
                 }
                 incr taken
             }
-            dict set outputs [get_full_name [$pin instance]] [get_full_name $pin]
+            dict set outputs $inst_name $pin_name
         }
     }
     set swapped 0

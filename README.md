@@ -18,28 +18,31 @@ Written by scripts/layout_picture.tcl.*
 
 ## Status
 
-The design is **not signed off**: the slice is, the top is not. The slice has been through
-the whole flow to GDS (run S10), and a whole `signoff run` on it ends in SIGNOFF PASS
-(28 checks passed), last at commit 6b4bdd3 against the slice RTL whose commit checker now
-waits for a first reset (DR-31). The top was built again from T12's placement (run T13) with
-the scan restitch fixed (DR-32), wider margins in the repair after global routing and a new
-ECO stage that swaps cells between LVT and RVT on the routed database, which moves no wire.
-T13's detailed route is clean. A whole `signoff run` on it ends in SIGNOFF OPEN (27 checks
-passed, open: slack and electrical). Equivalence, the RTL check, gate simulation, power, IR,
-clocks, DRC, LVS and routing pass, and register setup is met at every corner. What is left is
-small and listed in signoff/pending: hold misses of up to 3.6 ps at FF on 88 endpoints,
-output setup of -3.9 ps on `scan_out[22]` and four port nets over the slew limit. Each
-figure names its run, and runs/runs.csv gives each run's commit. T13 ran the flow of commit
-9ea0488 from the tree stage on T12's placement (flow of 9db6cf2), with S10's views. Its
-sign-off used the RTL and configuration of commit b8147d4 with the pending list that is
-committed after it.
+The design is **not signed off**: neither level passes. The slice port budget was revised once
+from the first flat timing (its dense inputs now hold against data 20 ps early), and the slice
+was built again from synthesis with it (S11) and then from its tree stage with a slew margin
+in the repair after global routing and threshold voltage swaps on the routed database (S12).
+A whole `signoff run` on S12 (commit d30a24f, `--record`) failed only on slack, and the same
+misses, now listed in signoff/pending, read OPEN: setup -3.3 ps at SS on three endpoints of a
+bank adder and hold -0.07 ps at FF on one dense input. S10, which passed sign-off against the
+old budget, cannot pass against the revised one and is not the build of record. The top of
+record is T16: T13's routed layout with S12's slice views and GDS. TOP_VERDICT Its open
+items, listed in signoff/pending: hold -6.1 ps at FF on 13 endpoints (the dense inputs of the
+west slices against S12's view, a return skid register and the snapshot crossing's scan
+hops), output setup -29.4 ps on `scan_out[22]` (S12's clock-to-scan-out arc is 25.6 ps slower
+than S10's) and four APB port nets over the slew limit. An ECO that buffers those paths on
+T13's routed database (T15) met setup and left one hold endpoint at -0.4 ps, but its router
+ended at 723 violations and 19 pins over the slew limit, so it stays a record only
+(runs/t14_t15_top_eco_buffers.rst). Each figure names its run, and runs/runs.csv gives each
+run's commit. Figures in this section come from the runs of commit d30a24f and the sign-off
+configuration of the commit that carries this text.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | +8.5 ps | S10 |
-| hold, slice, routed (sign-off) | >= 0 at every corner | +0.2 ps at FF, +5.8 ps at TT, +16.8 ps at SS | S10 |
-| core clock at SS, top (sign-off) | 1.25 ns | register paths met at every corner (flow final +7.7 ps); the worst is the output delay of `scan_out[22]`, -3.9 ps; T12: -14.6 ps | T13 |
-| hold, top (sign-off) | >= 0 at every corner | -3.6 ps at FF (88 endpoints), -2.1 ps at SS (3), -1.1 ps at TT (5): input ports into the south-west slice and the skid registers; T12: -7.7 ps at FF on 32 | T13 |
+| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -3.3 ps on 3 endpoints (bank 0's adder); S10: +8.5 ps against the old budget | S12 |
+| hold, slice, routed (sign-off) | >= 0 at every corner | -0.07 ps at FF on 1 endpoint (`dense_in_data[33]`, against data 20 ps early); S11: -6.6 ps; S10: +0.2 ps against the old budget | S12 |
+| core clock at SS, top (sign-off) | 1.25 ns | register paths met at every corner; the output delay of `scan_out[22]` misses by 29.4 ps (T13 with S10: 3.9 ps; T15: met) | T16 |
+| hold, top (sign-off) | >= 0 at every corner | -6.1 ps at FF (13 endpoints), -0.08 ps at TT (1); T13 with S10: -3.6 ps at FF on 88; T15: -0.4 ps at FF on 1 | T16 |
 | core clock, top, routed (flow) | setup slack >= 0 | -4.0 ps before the ECO stage, +7.7 ps after it (27 cells to LVT, 8 to RVT) | T13 |
 | hold, top, global route (flow) | >= 0 | +10.0 ps after the repair (10 ps margin, 440 buffers) | T13 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
@@ -47,38 +50,43 @@ committed after it.
 | latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
 | slice cells at first synthesis | about 26,000 (limit 78,000) | 31,359 with `BANKS = 2` | S6 |
 | slice starting utilization | 54% | 54.1% | S6 |
-| SLVT share, slice | at most 35% | 23.3% | S10 |
+| SLVT share, slice | at most 35% | 22.7% | S12 |
 | SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T13 |
 | channel between slices | at most 12 um | 10.596 um | T11 |
-| static IR drop, slice | 1% | 0.64% (VDD) | S10 |
+| static IR drop, slice | 1% | 0.60% | S12 |
 | static IR drop, top | 2% | 0.73% (VDD), 0.67% (VSS) | T13 |
-| port register skew, slice | 62.5 ps | 29.2 ps at SS | S10 |
-| clock pin slew, slice | 60 ps at TT | 25.1 ps | S10 |
+| port register skew, slice | 62.5 ps | 53.1 ps at SS | S12 |
+| clock pin slew, slice | 60 ps at TT | 29.1 ps | S12 |
 | clock pin slew, top | 60 ps at TT | 26.6 ps (T12: 88.3 ps at `beat_count[104]/CLK`) | T13 |
-| power, slice | (reported) | 28.21 mW at TT, workload `test=hazard` | S10 |
+| power, slice | (reported) | 28.57 mW at TT, workload `test=hazard` | S12 |
 | power, top | (reported) | 121.5 mW at TT, workload, of which 112.9 mW are the four slices at their own run's 28.21 mW | T13 |
-| DRC, LVS, routing, slice | clean | clean | S10 |
+| DRC, LVS, routing, slice | clean | clean | S12 |
 | DRC, LVS, routing, top | clean | clean: sign-off DRC on 237 of 1,184 windows, LVS and routing pass | T13 |
 | equivalence, top (sign-off) | final netlist equivalent to synthesis | passes (T12 failed on the restitch, DR-32) | T13 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
-| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S10); top 41 of 41 (final netlist of T13, before the rerun of its filler stage) | S10, T13 |
-| flat timing, both levels | no miss | fails: hold -3.0 ps at fast in both modes; slow passes (func setup +6.8 ps, hold +0.9 ps). T12: setup -14.6 ps | T13, S10 |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S12); top 41 of 41 (final netlist of T13, before the rerun of its filler stage) | S12, T13 |
+| flat timing, both levels | no miss | fails: func slow setup -0.7 ps (4 endpoints), fast hold -4.0 ps (func) and -3.0 ps (shift); T13 with S10: setup +6.8 ps, hold -3.0 ps | T16 |
 
 Closed:
 - RTL freeze: the slice at commit 6b4bdd3 (the commit checker's reset guard of DR-31; its
-  layout is S10's, synthesized from 72a953d, and sign-off's `rtl` check passes it against
-  the new source), the top at b8147d4 (the assertion of DR-30; synthesis gives T13's netlist
-  but for the source line numbers in its attributes). Both benches pass every run, and
-  coverage (slice 100% of lines and branches, top 100% of lines and 98.7% of branches) and
-  mutants run in CI.
+  layout is now S12's, synthesized from that source in S11), the top at b8147d4 (the assertion
+  of DR-30; synthesis gives T13's netlist but for the source line numbers in its attributes).
+  Both benches pass every run, and coverage (slice 100% of lines and branches, top 100% of
+  lines and 98.7% of branches) and mutants run in CI.
 - The scan restitch rewires only the scan path (DR-32). It stops if any other pin changed its
   driver, a check that names the T12 fault on T12's placement. T13's final netlist passes sign-off's `equiv` and `rtl` checks, and the workload bench runs on it, so `power` and `ir` pass too.
 - Top setup (T13): the ECO stage took the routed block from -4.0 ps to +7.7 ps by threshold
   voltage swaps alone (runs/t13_top_restitch_eco.rst). Sign-off's setup passes at every corner in both modes; only the output delay of `scan_out[22]` misses (see Open).
 - Gate simulation at the top (DR-31) : the slice's commit checker waits for a first reset, and the top's gate simulation passes all 18 runs (T13).
-- The top's sign-off figures are in runs/signoff.csv (T13, written by `--record`).
-- Slice timing (S10): the flow repairs setup (10 ps margin) and hold again on global routing's
-  parasitics before detailed routing. S9, without that repair, missed setup by 55.1 ps and
+- The slice port budget is revised once, from T13's flat timing: the dense inputs hold
+  against data 20 ps early. Each port's worst flat slack over the four copies, before (T13
+  with S10) and after (T16, T13's top with S12), is tabled in runs/s11_s12_slice_budget.rst.
+  The revision did not mend the dense inputs' flat hold (-0.5 ps before, -4.0 ps after; see
+  Open).
+- Both levels' sign-off figures are in runs/signoff.csv (S12 and T16, written by `--record`).
+- Slice timing: the flow repairs setup (10 ps margin), hold and, since S12, transitions (15%
+  margin) again on global routing's parasitics before detailed routing. S12's sign-off passes
+  every transition; S11, without the slew margin, had 3 pins over. S9, without that repair, missed setup by 55.1 ps and
   hold by 13.3 ps (runs/s10_slice_route_repair.rst).
 - Top hold after routing (DR-27): the return ports' clock gates have a repeated branch of their
   own, whose skid registers clock 31.7 ps (SS) and 22.5 ps (FF) ahead of the spine's mean
@@ -101,23 +109,28 @@ Closed:
   dummy loads) as open instead of failing on them.
 
 Open:
-- Top hold (T13, sign-off): -3.6 ps at FF on 88 endpoints, -2.1 ps at SS on 3 and -1.1 ps
-  at TT on 5, in both modes. The worst are the dense-vector inputs of the south-west slice
-  (`dense_in_data[242]` through its RVT input buffer, against the slice view's hold time at
-  its clk pin) and a return port's skid register (`ret0_slice[0]`, -3.4 ps). The ECO stage
-  cannot slow an RVT buffer, so these need hold buffers in a new route, or a revised budget
-  for the slice's dense inputs.
-- Output setup on `scan_out[22]`: -3.9 ps at SS (T13), the east slice's chain crossing the die
-  to the west-edge scan ports.
-- Slew on 4 port nets at SS (T13): `input24/A` 0.337 ns and `output2187/Y` 0.330 ns against
-  0.32 ns, between a pin and its input or output buffer.
-- The ECO stage swaps threshold voltages only. A hold path whose cells are RVT already, and
-  every slew miss, needs cells added, which the stage does not do: its earlier form, which
-  added cells and routed the touched nets again, stood at 787,908 router violations at 30% of
-  its first pass on T12, and routing every net again broke the deck in S8.
-- The slice port budget revision is not done. The hand-off views were written from T13
-  (`make top-views-final`); `make handoff` has not been run on T13.
-- Slice hold at FF passes by 0.2 ps on the dense column's inputs.
+- Slice (S12, sign-off): setup -3.3 ps at SS on 3 endpoints of bank 0's adder
+  (`write_data[119]` to `u_add/sum_stage[22]`, -0.6 ps flat in each copy) and hold -0.07 ps
+  at FF on `dense_in_data[33]` against the revised budget. The ECO stage's swaps did not reach
+  either: the adder path read 9 ps better in the flow, and the dense input's cells are RVT
+  hold buffers already.
+- Top hold (T16, sign-off): -6.1 ps at FF on 13 endpoints and -0.08 ps at TT on 1, in both
+  modes: the west slices' dense inputs (`dense_in_data[33]` into `u_slice_sw`, -6.1 ps),
+  `ret0_slice[0]` to a return skid register (-3.4 ps) and the snapshot crossing into the
+  counters' scan inputs. Flat timing reads -4.0 ps at the same dense input: S12's dense stage
+  clock leaf arrives late, and the slice's five hold buffers on that input only matched it.
+- Output setup on `scan_out[22]`: -29.4 ps at SS (T16; -3.9 ps in T13 with S10). S12's
+  clock-to-`scan_out[6]` arc is 25.6 ps slower than S10's, and the east slice's chain crosses
+  the die to the west-edge scan ports.
+- Slew on 4 APB port nets at SS (T13, T16): `input24/A` 0.337 ns and `output2187/Y` 0.330 ns
+  against 0.32 ns, between a west-edge pin and its buffer 143 to 187 um away.
+- The ECO stage's buffer step (hold buffers, and buffers on long port nets) mended hold to
+  -0.4 ps and met the output delay on T13's routed top (T15), but the router stopped twice on
+  a pin without access (`beat_count[4]/SE`, DRT-1231) and ended at 723 violations after the
+  unrouted net was routed again, and the midway port buffers put 19 pins over the slew limit.
+  The step is off (runs/t14_t15_top_eco_buffers.rst).
+- The hand-off views of the top were written from T13 with S10's views (`make
+  top-views-final`); `make handoff` has not been run on T16, and `make flat-timing` fails (T16).
 - The mutant check of the slice passes (96.7% of all mutants, 95% of control mutants) and
   lists two survivors in every run: bit 2 of bank 1's word address (`rtl/gru_slice.sv` line
   233) and `u_segment_tree.out_valid_a` stuck at 1. Both were traced cycle by cycle in
@@ -174,16 +187,17 @@ rules depend on the previous stage's database and the design files. The top's tr
 filler stages also depend on their hook scripts (flow/gru_top/config.mk); the other hook
 scripts under flow/gru_top, flow/gru_slice and flow/scripts are not stage prerequisites, so
 after a change to one of those, remove that stage's database so that it and every later stage
-run again. The slice's RTL changed at 6b4bdd3 after S10 was built (DR-31, a checker that
-synthesis removes), and the record keeps the content that S10 was built from, so the next
-`make signoff` builds the slice and then the top again.
+run again. build/input_stamps.txt was not recorded after S12 and T16: build/ holds S12's
+slice and T16 (T13's routed top with S12's GDS merged, whose filler stage ran the ECO script of
+9ea0488), so the next `make signoff` builds the slice again from its global route stage
+and the top from its synthesis, since the slice views it reads are newer.
 
-CI (`.ci/run`) passed in a clean clone with an empty HOME ("ci: 11 passed, 0 failed") in 26
-minutes, beside the top's filler, finish and view stages, on the files of commit b8147d4 but
-for the ECO script change of 9ea0488 (flow/scripts/eco.tcl, which CI does not run). The slice's global
-placement now runs on eight threads in CI (11 minutes, against 15 on four). The slice through
-global placement, then the top's placement on trial slice views and its early sign-off set
-the time. CI aims at 20 minutes and is not there yet.
+CI (`.ci/run`) last passed in a clean clone with an empty HOME ("ci: 11 passed, 0 failed") in
+26 minutes on the files of commit b8147d4 but for the ECO script. It was not run on this
+commit by hand; of its inputs, only the slice constraints (the dense inputs' early budget)
+changed since. The slice's global placement runs on eight threads in CI (11 minutes, against
+15 on four). The slice through global placement, then the top's placement on trial slice views
+and its early sign-off set the time. CI aims at 20 minutes and is not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
