@@ -28,4 +28,4 @@ S11,gru_slice,6b4bdd3 RTL; flow d30a24f without its ECO and slew-margin changes,
 T14,gru_top,T13's routed database; ECO buffer step (scratch),"ECO detailed route stopped (DRT-1231, third round)",,,,,,,runs/t14_t15_top_eco_buffers.rst
 S12,gru_slice,d30a24f (from S11's tree stage),"GDS and sign-off (SIGNOFF FAIL on slack only; OPEN with the pending rows)",-3.3 (sign-off func SS),-5.8,-0.07 (sign-off FF),0,clean,4522,runs/s11_s12_slice_budget.rst
 T15,gru_top,d30a24f (ECO buffer step on T13's routed database),"GDS; partial sign-off","met (sign-off, output delay included)",0,-0.4 (sign-off FF),0,"723 (router), sign-off routing passes, DRC not run",,runs/t14_t15_top_eco_buffers.rst
-T16,gru_top,T13's layout (9ea0488) with S12's slice,"GDS (re-merged) and sign-off","-29.4 (output delay of scan_out[22]); registers met",-29.4,-6.1 (sign-off FF),0,T16_DRC,6957,runs/s11_s12_slice_budget.rst
+T16,gru_top,T13's layout (9ea0488) with S12's slice,"GDS (re-merged) and sign-off","-29.4 (output delay of scan_out[22]); registers met",-29.4,-6.1 (sign-off FF),0,"0 (router), sign-off DRC clean",6819,runs/s11_s12_slice_budget.rst

@@ -65,7 +65,8 @@ commit d30a24f and this record's commit):
 The whole run ended ``SIGNOFF FAIL gru_slice (not signed off): 26 passed; failed: slack`` and
 wrote its figures to runs/signoff.csv (setup -3.3 ps, hold -0.07 ps, 28.57 mW at TT, IR drop
 0.60%, wire length 246,585 um, 0 router and DRC violations). With the two misses listed in
-signoff/pending, ``--only slack`` reads ``OPEN  slack  33 of 36 items passed``. The project's
+signoff/pending, a second whole run (``-j 12``) ends ``SIGNOFF OPEN gru_slice (not signed off):
+27 passed; open: slack``, its record check passing against the figures of the first. The project's
 own checks on S12: ``make check-targets-slice`` (SLVT 22.7%, clock arrival spread 89.2 ps at
 SS) and ``make scan-check-slice`` (8 of 8 chains) pass.
 
@@ -128,3 +129,36 @@ T13 with S12's slice):
 The four setup misses flat are the bank adder path inside each copy
 (``g_bank[0].u_bank/write_data[119]`` to ``u_add/sum_stage[22]``, -0.6 to -0.7 ps), which
 S12's own sign-off reads at -3.3 ps.
+
+T16: T13's top with S12's slice
+-------------------------------
+
+T16 keeps T13's routed top (flow of commit 9ea0488; its filler stage's swaps were chosen
+against S10's views) and merges S12's GDS into it again (``make do-gds`` in the top's work
+folder, 22 seconds). Sign-off (``signoff run signoff/gru_top.toml -j 8 --record``, the
+configuration of commit d30a24f with T13's pending rows):
+
+::
+
+    OPEN  slack        25 of 30 items passed
+        fail output_setup/func/SS: -0.02939 ns (at least 0), u_slice_se/scan_out[6] to scan_out[22]
+        fail hold/func/TT: -7.7e-05 ns (at least 0), u_snapshot_crossing.dst_data[61]$_DFF_P_/QN
+             to drop_count[50]$_SDFF_PP0_/SI; 1 of 22999 endpoints miss
+        fail hold/func/FF: -0.006124 ns (at least 0), dense_in_data[33] to u_slice_sw/dense_in_data[33];
+             13 of 22999 endpoints miss
+        (mode shift: the same)
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst input24/A 0.3366 ns (at most 0.32), output2187/Y 0.3298 ns
+
+The run ended ``SIGNOFF FAIL gru_top (not signed off): 26 passed; failed: levels; open: slack,
+electrical``. ``levels`` failed because S12's own run had then ended FAIL. That run was
+repeated with S12's two pending rows (``SIGNOFF OPEN gru_slice (not signed off): 27 passed;
+open: slack``), and ``signoff run signoff/gru_top.toml --only levels`` then read ``OPEN  levels
+... build/signoff/gru_slice/report.json says OPEN``. DRC (237 windows), LVS, routing,
+equivalence, gate simulation (18 of 18), power (spine 8.49 mW at TT), IR (0.73%), clocks
+(26.6 ps of slew) and the rest pass.
+
+Against T13 with S10's slice, hold at FF fell from 88 endpoints to 13 and got worse at its
+worst (-3.6 to -6.1 ps, the dense input behind S12's late clock leaf), and the output delay of
+``scan_out[22]`` went from -3.9 to -29.4 ps with S12's slower clock-to-``scan_out[6]`` arc
+(596.1 ps against 570.5 ps at SS). The pending rows now carry T16's figures.

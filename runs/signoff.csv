@@ -17,11 +17,11 @@ gru_top,core_area_um2,111789
 gru_top,die_area_um2,114585
 gru_top,excepted_endpoints,2722
 gru_top,exceptions,17
-gru_top,hold_slack_ns,-0.00362
+gru_top,hold_slack_ns,-0.006124
 gru_top,max_delays_ns,16.25
 gru_top,period_ns,1.25
-gru_top,power_mw,121.475
-gru_top,setup_slack_ns,-0.003917
+gru_top,power_mw,8.48665
+gru_top,setup_slack_ns,-0.02939
 gru_top,synth_cells,26011
 gru_top,timed_endpoints,48060
 gru_top,wire_length_um,614177

@@ -22,11 +22,16 @@ The design is **not signed off**: neither level passes. The slice port budget wa
 from the first flat timing (its dense inputs now hold against data 20 ps early), and the slice
 was built again from synthesis with it (S11) and then from its tree stage with a slew margin
 in the repair after global routing and threshold voltage swaps on the routed database (S12).
-A whole `signoff run` on S12 (commit d30a24f, `--record`) failed only on slack, and the same
-misses, now listed in signoff/pending, read OPEN: setup -3.3 ps at SS on three endpoints of a
-bank adder and hold -0.07 ps at FF on one dense input. S10, which passed sign-off against the
-old budget, cannot pass against the revised one and is not the build of record. The top of
-record is T16: T13's routed layout with S12's slice views and GDS. TOP_VERDICT Its open
+A whole `signoff run` on S12 (commit d30a24f, `--record`) failed only on slack; with those
+misses listed in signoff/pending, a second whole run ends SIGNOFF OPEN (27 checks passed): setup -3.3 ps at SS on three endpoints of a
+bank adder and hold -0.07 ps at FF on one dense input. S10 passed sign-off against the old
+budget, but its dense inputs held by as little as 1.9 ps there, so against the revised budget
+they would miss by about 13 ps or more (reasoned from S10's report, not run); it is not the
+build of record. The top of
+record is T16: T13's routed layout with S12's slice views and GDS. A whole `signoff run` on it (`-j 8 --record`) ended SIGNOFF FAIL:
+26 checks passed, slack and electrical open, and `levels` failed because the slice's run
+then ended FAIL; after the slice's run was repeated with its pending rows (SIGNOFF OPEN, 27
+passed), `--only levels` on the top reads OPEN. Its open
 items, listed in signoff/pending: hold -6.1 ps at FF on 13 endpoints (the dense inputs of the
 west slices against S12's view, a return skid register and the snapshot crossing's scan
 hops), output setup -29.4 ps on `scan_out[22]` (S12's clock-to-scan-out arc is 25.6 ps slower
@@ -54,15 +59,15 @@ configuration of the commit that carries this text.
 | SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T13 |
 | channel between slices | at most 12 um | 10.596 um | T11 |
 | static IR drop, slice | 1% | 0.60% | S12 |
-| static IR drop, top | 2% | 0.73% (VDD), 0.67% (VSS) | T13 |
+| static IR drop, top | 2% | 0.73% | T16 |
 | port register skew, slice | 62.5 ps | 53.1 ps at SS | S12 |
 | clock pin slew, slice | 60 ps at TT | 29.1 ps | S12 |
-| clock pin slew, top | 60 ps at TT | 26.6 ps (T12: 88.3 ps at `beat_count[104]/CLK`) | T13 |
+| clock pin slew, top | 60 ps at TT | 26.6 ps (T12: 88.3 ps at `beat_count[104]/CLK`) | T16 |
 | power, slice | (reported) | 28.57 mW at TT, workload `test=hazard` | S12 |
-| power, top | (reported) | 121.5 mW at TT, workload, of which 112.9 mW are the four slices at their own run's 28.21 mW | T13 |
+| power, top | (reported) | 8.49 mW at TT for the spine, workload; with four slices at S12's 28.57 mW, about 122.8 mW (summed here, not by sign-off; T13: 121.5 mW) | T16 |
 | DRC, LVS, routing, slice | clean | clean | S12 |
-| DRC, LVS, routing, top | clean | clean: sign-off DRC on 237 of 1,184 windows, LVS and routing pass | T13 |
-| equivalence, top (sign-off) | final netlist equivalent to synthesis | passes (T12 failed on the restitch, DR-32) | T13 |
+| DRC, LVS, routing, top | clean | clean: sign-off DRC on 237 of 1,184 windows, LVS and routing pass | T16 |
+| equivalence, top (sign-off) | final netlist equivalent to synthesis | passes (T12 failed on the restitch, DR-32) | T16 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
 | scan shift through every chain | every chain | slice 8 of 8 (final netlist of S12); top 41 of 41 (final netlist of T13, before the rerun of its filler stage) | S12, T13 |
 | flat timing, both levels | no miss | fails: func slow setup -0.7 ps (4 endpoints), fast hold -4.0 ps (func) and -3.0 ps (shift); T13 with S10: setup +6.8 ps, hold -3.0 ps | T16 |
@@ -129,6 +134,9 @@ Open:
   a pin without access (`beat_count[4]/SE`, DRT-1231) and ended at 723 violations after the
   unrouted net was routed again, and the midway port buffers put 19 pins over the slew limit.
   The step is off (runs/t14_t15_top_eco_buffers.rst).
+- The top's recorded power in runs/signoff.csv (8.49 mW) leaves out the slices, since T16's
+  `levels` check failed in that run; the next whole top run will read about 122.8 mW and
+  must be recorded again.
 - The hand-off views of the top were written from T13 with S10's views (`make
   top-views-final`); `make handoff` has not been run on T16, and `make flat-timing` fails (T16).
 - The mutant check of the slice passes (96.7% of all mutants, 95% of control mutants) and
@@ -192,12 +200,11 @@ slice and T16 (T13's routed top with S12's GDS merged, whose filler stage ran th
 9ea0488), so the next `make signoff` builds the slice again from its global route stage
 and the top from its synthesis, since the slice views it reads are newer.
 
-CI (`.ci/run`) last passed in a clean clone with an empty HOME ("ci: 11 passed, 0 failed") in
-26 minutes on the files of commit b8147d4 but for the ECO script. It was not run on this
-commit by hand; of its inputs, only the slice constraints (the dense inputs' early budget)
-changed since. The slice's global placement runs on eight threads in CI (11 minutes, against
-15 on four). The slice through global placement, then the top's placement on trial slice views
-and its early sign-off set the time. CI aims at 20 minutes and is not there yet.
+CI (`.ci/run`) passed in a clean clone of commit 4babd86 with an empty HOME ("ci: 11 passed,
+0 failed") in about 27 minutes (15:37 to 16:04), beside the top's sign-off run of T16 on 8
+jobs. The slice's global placement runs on eight threads in CI (10 minutes here). The slice
+through global placement, then the top's placement on trial slice views and its early sign-off
+set the time. CI aims at 20 minutes and is not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
