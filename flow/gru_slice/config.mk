@@ -99,15 +99,22 @@ export MAX_ROUTING_LAYER = M6
 # closed without it. S11, with the dense inputs' revised hold budget, read at
 # sign-off -6.6 ps of hold at FF on a scan hop from a flip-flop straight to the
 # next scan input, and three pins up to 0.3247 ns against the 0.32 ns slew
-# limit, so the slice swaps flip-flops and the drivers of slow nets too. Its
-# buffer step stays off: an earlier form that added cells and routed every net
-# again (run S8) broke the deck in 12,500 places and the routing rules in 3,400.
+# limit, so the slice swaps flip-flops and the drivers of slow nets too.
+# S12 then missed setup at sign-off by 3.3 ps on bank 0's adder, which the
+# flow's own extraction read 9 ps better, so the swaps aim 15 ps above zero.
+# S12 also missed hold by 0.07 ps at a dense input whose path is RVT hold
+# buffers already, and the top read -6.1 ps on the same input of the
+# south-west copy: the buffer step puts a delay buffer in front of each
+# endpoint under the hold margin and routes only the nets it touches. (An
+# earlier form that resized cells and routed every net again, run S8, broke
+# the deck in 12,500 places and the routing rules in 3,400.) The slice's port
+# nets pass the slew limit, so the step adds no port buffers here.
 ECO ?= 1
 ifeq ($(ECO),1)
 export PRE_FILLCELL_TCL = $(SHARED_FLOW_DIR)/eco.tcl
 endif
 export ECO_SDC = $(SLICE_SDC)
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_GUARD = 15
 export ECO_SETUP_GUARD = 30
@@ -116,7 +123,13 @@ export ECO_SWAPS_PER_PATH = 1
 export ECO_SLEW_SWAPS = 1
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 10
-export ECO_BUFFERS = 0
+export ECO_BUFFERS ?= 1
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_COST = 40
+export ECO_PORT_CELL = BUFx6f_ASAP7_75t_R
+export ECO_PORT_LENGTH = 100000
+export ECO_PORT_SETUP_MARGIN = 0
+export ECO_NEIGHBOUR = 0
 export ECO_ROUNDS = 10
 
 # Run

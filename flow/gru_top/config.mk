@@ -115,12 +115,15 @@ export ECO_SETUP_GUARD = 30
 export ECO_ROUNDS = 10
 # Buffers on the routed database for what the swaps cannot mend: in run T13
 # hold at the RVT input buffers of the dense ports, the transition on four long
-# APB port nets and the output setup of scan_out[22]. The step is off: in runs
-# T14 and T15 (runs/t14_t15_top_eco_buffers.rst) the router stopped on a pin
-# without access (DRT-1231) and, once that net was routed again, ended at 723
-# violations around the placement buffer trees that had lost their wires as
-# neighbours of a new buffer. Set ECO_BUFFERS=1 to try it.
-export ECO_BUFFERS ?= 0
+# APB port nets and the output setup of scan_out[22]. In runs T14 and T15
+# (runs/t14_t15_top_eco_buffers.rst) the router stopped on a pin without access
+# (DRT-1231) that no edit had touched, and, once that net was routed again,
+# ended at 723 violations around the placement buffer trees that had lost their
+# wires as neighbours of a new buffer. So no neighbour loses its wires now
+# (ECO_NEIGHBOUR = 0), the named pin's net is routed again from the start, and
+# an input port's buffer stands near the port, since T15's midway buffers on
+# input nets put 19 pins over the slew limit.
+export ECO_BUFFERS ?= 1
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_COST = 40
 export ECO_PORT_CELL = BUFx6f_ASAP7_75t_R
@@ -128,7 +131,9 @@ export ECO_PORT_LENGTH = 100
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 15
 export ECO_PORT_SETUP_MARGIN = 20
-export ECO_NEIGHBOUR = 1.0
+export ECO_PORT_INPUT_FRACTION = 0.1
+export ECO_NEIGHBOUR = 0
+export ECO_UNROUTE_PINS = beat_count[4]$$_SDFF_PP0_/SE
 
 # Final report. The platform gives M8 and M9 no resistance, which stops the
 # drop analysis, so they get the extraction rules' figures.

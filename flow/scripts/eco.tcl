@@ -12,10 +12,12 @@
 # 2. Buffers (ECO_BUFFERS = 1), for what a swap cannot mend: a delay buffer in
 #    front of each endpoint still under the hold margin, and a buffer midway
 #    along each long port net whose transition is near the limit or whose port
-#    path misses setup. Every other cell is locked while the new ones are
-#    legalized, with a free site on either side of each. The nets that they
-#    touch, and those of their neighbours in the row, lose their wires, and
-#    the global router routes those nets again, incrementally. The detailed
+#    path misses setup (near the port on an input, with
+#    ECO_PORT_INPUT_FRACTION). Every other cell is locked while the new ones
+#    are legalized, with a free site on either side of each. The nets that
+#    they touch, those of their neighbours in the row (within ECO_NEIGHBOUR,
+#    none at 0) and those of the pins in ECO_UNROUTE_PINS lose their wires,
+#    and the global router routes those nets again, incrementally. The detailed
 #    router then runs its rounds over the whole die: on T13's database its
 #    first round took 25 minutes at 8 threads and ended at 792 violations,
 #    where T13's own first round ended at 20,466.
@@ -370,12 +372,20 @@ proc eco_port_buffers {} {
         if {$slew < $slew_limit && $setup >= $::env(ECO_PORT_SETUP_MARGIN)} {
             continue
         }
+        # An output port's buffer stands midway. An input port's stands
+        # ECO_PORT_INPUT_FRACTION of the way from the port: midway, the port's
+        # driving cell still drove half the wire and the new buffer's input,
+        # and 19 pins went over the slew limit (run T15)
+        set fraction 0.5
+        if {[$bterm getIoType] eq "INPUT" && [info exists ::env(ECO_PORT_INPUT_FRACTION)]} {
+            set fraction $::env(ECO_PORT_INPUT_FRACTION)
+        }
         set name eco_port_$added
         set name [eco_note [insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_CELL) \
-            -location [list [expr {($px + $fx) / 2}] [expr {($py + $fy) / 2}]] \
+            -location [list [expr {$px + $fraction * ($fx - $px)}] [expr {$py + $fraction * ($fy - $py)}]] \
             -buffer_name $name -net_name ${name}_net]]
-        puts $::eco_log [format "port %s %s: %.0f um, transition %.1f ps, setup %.1f ps" \
-            $name $port_name $far $slew $setup]
+        puts $::eco_log [format "port %s %s (%s, at %.2f of the way): %.0f um, transition %.1f ps, setup %.1f ps" \
+            $name $port_name [$bterm getIoType] $fraction $far $slew $setup]
         incr added
     }
     flush $::eco_log
@@ -432,7 +442,9 @@ foreach inst $::eco_new {
 }
 
 # The neighbours of each new buffer in its row, within ECO_NEIGHBOUR um, lose
-# their signal wires too, clock nets aside, and are routed again with it
+# their signal wires too, clock nets aside, and are routed again with it. At
+# 0 none do: in run T15 the neighbours' placement buffer trees lost their wires
+# and the router ended at 723 violations around them.
 set rows [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] isBlock]} {
@@ -443,6 +455,9 @@ foreach inst [$block getInsts] {
 }
 set reach [expr {round($::env(ECO_NEIGHBOUR) * $::eco_dbu)}]
 set neighbours 0
+if {$::env(ECO_NEIGHBOUR) <= 0} {
+    set rows [dict create]
+}
 foreach inst $::eco_new {
     set box [$inst getBBox]
     if {![dict exists $rows [$box yMin]]} {
@@ -477,6 +492,33 @@ proc eco_unroute {names} {
     }
     return $unrouted
 }
+# ECO_UNROUTE_PINS names pins whose nets lose their wires too: the router
+# stopped on such a pin without access (DRT-1231) in earlier runs on the same
+# database
+proc eco_pin_net {pin_name} {
+    set block [ord::get_db_block]
+    # The database keeps bus brackets in instance names escaped; the router
+    # prints them escaped, and a setting may not
+    set iterm "NULL"
+    foreach name [list $pin_name [string map {\\ ""} $pin_name] \
+            [string map {[ \\[ ] \\]} [string map {\\ ""} $pin_name]]] {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+            break
+        }
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1421 "The pin $pin_name has no net."
+    }
+    return [[$iterm getNet] getName]
+}
+if {[info exists ::env(ECO_UNROUTE_PINS)]} {
+    foreach pin_name $::env(ECO_UNROUTE_PINS) {
+        set net_name [eco_pin_net $pin_name]
+        utl::info FLW 1425 "The net $net_name of $pin_name is routed again."
+        dict set ::eco_touched $net_name 1
+    }
+}
 set unrouted [eco_unroute [dict keys $::eco_touched]]
 utl::info FLW 1414 "[dict size $::eco_touched] nets touched, $unrouted of them lost their wires."
 global_route -end_incremental -allow_congestion
@@ -490,24 +532,19 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATIO
 }
 
 # Should the router still stop on a pin without access (DRT-1231), that pin's
-# net loses its wires too and the route runs once more
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$drt_args} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+# net loses its wires too and the route runs again, up to three times
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$drt_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
         error $message
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 1421 "The router's DRT-1231 names $pin_name, which has no net."
-    }
     utl::warn FLW 1422 "Detailed route stopped on $pin_name without access; its net is routed again."
-    eco_unroute [list [[$iterm getNet] getName]]
-    detailed_route {*}$drt_args
+    eco_unroute [list [eco_pin_net $pin_name]]
 }
 unset output
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
