@@ -100,8 +100,10 @@ export MAX_ROUTING_LAYER = M6
 # sign-off -6.6 ps of hold at FF on a scan hop from a flip-flop straight to the
 # next scan input, and three pins up to 0.3247 ns against the 0.32 ns slew
 # limit, so the slice swaps flip-flops and the drivers of slow nets too.
-# S12 then missed setup at sign-off by 3.3 ps on bank 0's adder, which the
-# flow's own extraction read 9 ps better, so the swaps aim 15 ps above zero.
+# S12 and S13 then missed setup at sign-off by 3.3 and 2.4 ps on bank 0's
+# adder, whose first flip-flop a hold swap had made RVT: the stage now reads
+# the setup slack again after each hold swap and takes back a swap that
+# leaves it under the setup margin, and the swaps aim 15 ps above zero.
 # S12 also missed hold by 0.07 ps at a dense input whose path is RVT hold
 # buffers already, and the top read -6.1 ps on the same input of the
 # south-west copy: the buffer step puts a delay buffer in front of each

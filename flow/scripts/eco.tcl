@@ -8,7 +8,8 @@
 #    and size differ only in their implant layers, so a swap keeps every pin
 #    and wire where it is. A setup miss takes LVT cells where the hold slack
 #    through the cell allows, a hold miss RVT cells where the setup slack
-#    allows.
+#    allows. A swap that leaves the other side's slack at the cell under that
+#    side's margin is taken back.
 # 2. Buffers (ECO_BUFFERS = 1), for what a swap cannot mend: a delay buffer in
 #    front of each endpoint still under the hold margin, and a buffer midway
 #    along each long port net whose transition is near the limit or whose port
@@ -95,6 +96,7 @@ proc eco_variant {master from to} {
 set ::eco_swaps [open $::env(REPORTS_DIR)/5_eco_swaps.txt w]
 proc eco_round {side margin guard from to} {
     set other [expr {$side eq "max" ? "slack_min" : "slack_max"}]
+    set other_margin [expr {$side eq "max" ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
     set per_path 0
     if {[info exists ::env(ECO_SWAPS_PER_PATH)] && $::env(ECO_SWAPS_PER_PATH) ne ""} {
         set per_path $::env(ECO_SWAPS_PER_PATH)
@@ -159,6 +161,17 @@ proc eco_round {side margin guard from to} {
             continue
         }
         replace_cell $inst $variant
+        # The guard was read before the swap. A weak flip-flop on a long net
+        # lost more than it: in run S13 a hold swap of SDFHx1 to RVT slowed
+        # its output by 49 ps at SS against a 30 ps setup guard, and the slice
+        # missed setup by 2.4 ps on that path. So the other side is read again.
+        set after [get_property [get_pins $pin_name] $other]
+        if {$after < $other_margin} {
+            replace_cell $inst $master
+            puts $::eco_swaps [format "%s back %s %s: %s slack %.1f ps after the swap" \
+                $side $name $master $other $after]
+            continue
+        }
         incr swapped
         puts $::eco_swaps "$side $name $master $variant"
     }
