@@ -348,7 +348,14 @@ proc eco_port_buffers {} {
             lappend clock_ports [get_full_name $source]
         }
     }
-    set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+    # ECO_PORT_SLEW_MARGIN (%), where set, takes the place of ECO_SLEW_MARGIN
+    # here: in run T17 the 15% margin put buffers on five scan inputs that were
+    # within the limit, and one of them then missed setup in flat timing
+    set margin $::env(ECO_SLEW_MARGIN)
+    if {[info exists ::env(ECO_PORT_SLEW_MARGIN)] && $::env(ECO_PORT_SLEW_MARGIN) ne ""} {
+        set margin $::env(ECO_PORT_SLEW_MARGIN)
+    }
+    set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $margin) / 100.0}]
     set added 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
