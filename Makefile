@@ -115,13 +115,16 @@ handoff:
 signoff:
 	bash scripts/signoff.sh
 
-# Layout pictures of the routed slice and the placed top
+# Layout pictures of the routed slice and of the placed and routed top
 picture:
 	PICTURE_ODB=build/gru_slice/results/asap7/gru_slice/base/6_final.odb \
 		PICTURE_PNG=doc/images/gru_slice_routed.png PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init scripts/layout_picture.tcl
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb \
 		PICTURE_PNG=doc/images/gru_top_placed.png PICTURE_RESOLUTION=0.65 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init scripts/layout_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb \
+		PICTURE_PNG=doc/images/gru_top_routed.png PICTURE_RESOLUTION=0.65 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init scripts/layout_picture.tcl
 
 clean:

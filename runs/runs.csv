@@ -29,3 +29,7 @@ T14,gru_top,T13's routed database; ECO buffer step (scratch),"ECO detailed route
 S12,gru_slice,d30a24f (from S11's tree stage),"GDS and sign-off (SIGNOFF FAIL on slack only; OPEN with the pending rows)",-3.3 (sign-off func SS),-5.8,-0.07 (sign-off FF),0,clean,4522,runs/s11_s12_slice_budget.rst
 T15,gru_top,d30a24f (ECO buffer step on T13's routed database),"GDS; partial sign-off","met (sign-off, output delay included)",0,-0.4 (sign-off FF),0,"723 (router), sign-off routing passes, DRC not run",,runs/t14_t15_top_eco_buffers.rst
 T16,gru_top,T13's layout (9ea0488) with S12's slice,"GDS (re-merged) and sign-off","-29.4 (output delay of scan_out[22]); registers met",-29.4,-6.1 (sign-off FF),0,"0 (router), sign-off DRC clean",6819,runs/s11_s12_slice_budget.rst
+S13,gru_slice,55de0be (ECO stage on S12's routed database),"GDS and sign-off (SIGNOFF FAIL on slack only)",-2.4 (sign-off func SS),-3.4,+7.8 (sign-off FF),0,"clean (sign-off DRC, LVS, routing)",4527,runs/s13_s14_t17_eco_buffers.rst
+S14,gru_slice,614a135 (ECO stage on S12's routed database),"GDS and sign-off, SIGNOFF PASS",+19.9 (sign-off func SS),0,+7.9 (sign-off FF),0,clean,4527,runs/s13_s14_t17_eco_buffers.rst
+T17,gru_top,55de0be (ECO stage on T13's routed database; S14's slice),"GDS and sign-off, SIGNOFF PASS",+5.7 (sign-off func SS),0,+1.7 (sign-off FF),0,"0 (router), sign-off DRC clean",6830,runs/s13_s14_t17_eco_buffers.rst
+T18,gru_top,b9af09e (ECO stage on T13's routed database; S14's views),"detailed route (running)",,,,,,,runs/s13_s14_t17_eco_buffers.rst

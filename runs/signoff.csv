@@ -1,27 +1,27 @@
 name,figure,value
-gru_slice,cell_area_um2,4521.97
+gru_slice,cell_area_um2,4527.22
 gru_slice,core_area_um2,18083.2
 gru_slice,die_area_um2,18200.7
 gru_slice,excepted_endpoints,0
 gru_slice,exceptions,2
-gru_slice,hold_slack_ns,-7.4e-05
+gru_slice,hold_slack_ns,0.007875
 gru_slice,period_ns,1.25
-gru_slice,power_mw,28.5677
-gru_slice,setup_slack_ns,-0.003256
+gru_slice,power_mw,28.5848
+gru_slice,setup_slack_ns,0.019944
 gru_slice,synth_cells,31359
 gru_slice,timed_endpoints,16802
-gru_slice,wire_length_um,246585
+gru_slice,wire_length_um,246688
 gru_top,bench_products_per_cycle,8
-gru_top,cell_area_um2,6818.98
+gru_top,cell_area_um2,6829.99
 gru_top,core_area_um2,111789
 gru_top,die_area_um2,114585
 gru_top,excepted_endpoints,2722
 gru_top,exceptions,17
-gru_top,hold_slack_ns,-0.006124
+gru_top,hold_slack_ns,0.001704
 gru_top,max_delays_ns,16.25
 gru_top,period_ns,1.25
-gru_top,power_mw,8.48665
-gru_top,setup_slack_ns,-0.02939
+gru_top,power_mw,122.829
+gru_top,setup_slack_ns,0.005745
 gru_top,synth_cells,26011
 gru_top,timed_endpoints,48060
-gru_top,wire_length_um,614177
+gru_top,wire_length_um,614369

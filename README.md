@@ -13,82 +13,97 @@ placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 *`gru_top` after detailed placement (run T12, whose placement T13 kept): four slice copies,
 R0 in the west column and MY in the east, under the M7 straps and the M8 mesh, the spine up
 the middle, the return ports on the south edge under it and each column's dense-vector pins
-above and below it. The routed slice (run S10) is in doc/images/gru_slice_routed.png.
-Written by scripts/layout_picture.tcl.*
+above and below it. The routed top of record (run T17) is in doc/images/gru_top_routed.png and
+the routed slice (run S14) in doc/images/gru_slice_routed.png. Written by
+scripts/layout_picture.tcl (`make picture`).*
 
 ## Status
 
-The design is **not signed off**: neither level passes. The slice port budget was revised once
-from the first flat timing (its dense inputs now hold against data 20 ps early), and the slice
-was built again from synthesis with it (S11) and then from its tree stage with a slew margin
-in the repair after global routing and threshold voltage swaps on the routed database (S12).
-A whole `signoff run` on S12 (commit d30a24f, `--record`) failed only on slack; with those
-misses listed in signoff/pending, a second whole run ends SIGNOFF OPEN (27 checks passed): setup -3.3 ps at SS on three endpoints of a
-bank adder and hold -0.07 ps at FF on one dense input. S10 passed sign-off against the old
-budget, but its dense inputs held by as little as 1.9 ps there, so against the revised budget
-they would miss by about 13 ps or more (reasoned from S10's report, not run); it is not the
-build of record. The top of
-record is T16: T13's routed layout with S12's slice views and GDS. A whole `signoff run` on it (`-j 8 --record`) ended SIGNOFF FAIL:
-26 checks passed, slack and electrical open, and `levels` failed because the slice's run
-then ended FAIL; after the slice's run was repeated with its pending rows (SIGNOFF OPEN, 27
-passed), `--only levels` on the top reads OPEN. Its open
-items, listed in signoff/pending: hold -6.1 ps at FF on 13 endpoints (the dense inputs of the
-west slices against S12's view, a return skid register and the snapshot crossing's scan
-hops), output setup -29.4 ps on `scan_out[22]` (S12's clock-to-scan-out arc is 25.6 ps slower
-than S10's) and four APB port nets over the slew limit. An ECO that buffers those paths on
-T13's routed database (T15) met setup and left one hold endpoint at -0.4 ps, but its router
-ended at 723 violations and 19 pins over the slew limit, so it stays a record only
-(runs/t14_t15_top_eco_buffers.rst). Each figure names its run, and runs/runs.csv gives each
-run's commit. Figures in this section come from the runs of commit d30a24f and the sign-off
-configuration of the commit that carries this text.
+**Both levels are signed off** on the locked limits: the slice of record S14 reads SIGNOFF PASS
+(27 checks passed, commit 614a135) and the top of record T17, which carries four copies of
+S14, reads SIGNOFF PASS (29 checks passed, `levels` included; commit 55de0be's ECO stage with
+the sign-off configuration of this text's commit). Both whole runs were made with `--record`
+(runs/signoff.csv) and with no pending row (signoff/pending is empty).
+
+Both came from the ECO stage (flow/scripts/eco.tcl) on routed databases of earlier runs: S14
+on S12's routed slice, T17 on T13's routed top. The stage swaps threshold voltages, then puts
+a delay buffer in front of each endpoint under the hold margin and a buffer on port nets over
+the transition limit or under the port setup margin, and routes only the nets it touched
+(runs/s13_s14_t17_eco_buffers.rst):
+
+- S13 (slice, 66 hold buffers, router clean in 4 rounds) passed hold but missed setup by 2.4 ps:
+  a hold swap had made the first flip-flop of bank 0's adder path RVT, at a cost of 49 ps
+  against the 30 ps guard read before the swap. Each swap now reads the other side again and
+  is taken back under its margin. S14 (72 hold buffers) passes at +19.9 ps setup and +7.9 ps
+  hold.
+- T17 (top, 125 hold buffers and 13 port buffers, router clean in 5 rounds, no neighbour
+  unrouted and the DRT-1231 pin's net routed again from the start) passes at +5.7 ps setup
+  (the output delay of `scan_out[21]`) and +1.7 ps hold, with every transition within the limit.
+
+Flat timing across both levels (`make flat-timing`, T17 with S14) still fails in mode `func`
+at SS: -14.4 ps at `scan_in[16]` into a slice scan input, through one of five port buffers
+that T17 put on scan inputs whose transitions were within 15% of the limit (the flat budgets
+also stand 30 ps later than the top's, since flat timing counts the slices' registers in the
+mean arrival). T18 repeats T17 with port buffers only on nets over the limit; it was still in
+detailed routing when this text was written. Each figure names its run, and runs/runs.csv
+gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | -3.3 ps on 3 endpoints (bank 0's adder); S10: +8.5 ps against the old budget | S12 |
-| hold, slice, routed (sign-off) | >= 0 at every corner | -0.07 ps at FF on 1 endpoint (`dense_in_data[33]`, against data 20 ps early); S11: -6.6 ps; S10: +0.2 ps against the old budget | S12 |
-| core clock at SS, top (sign-off) | 1.25 ns | register paths met at every corner; the output delay of `scan_out[22]` misses by 29.4 ps (T13 with S10: 3.9 ps; T15: met) | T16 |
-| hold, top (sign-off) | >= 0 at every corner | -6.1 ps at FF (13 endpoints), -0.08 ps at TT (1); T13 with S10: -3.6 ps at FF on 88; T15: -0.4 ps at FF on 1 | T16 |
-| core clock, top, routed (flow) | setup slack >= 0 | -4.0 ps before the ECO stage, +7.7 ps after it (27 cells to LVT, 8 to RVT) | T13 |
+| core clock at SS, slice, routed (sign-off) | 1.25 ns, setup slack >= 0 | +19.9 ps (S13: -2.4 ps, S12: -3.3 ps on bank 0's adder) | S14 |
+| hold, slice, routed (sign-off) | >= 0 at every corner | +7.9 ps at FF (S12: -0.07 ps at `dense_in_data[33]`, against data 20 ps early) | S14 |
+| core clock at SS, top (sign-off) | 1.25 ns | +5.7 ps, the output delay of `scan_out[21]`; registers and every other port met at every corner (T16: -29.4 ps at `scan_out[22]`) | T17 |
+| hold, top (sign-off) | >= 0 at every corner | +1.7 ps at FF (T16: -6.1 ps on 13 endpoints) | T17 |
+| core clock, top, routed (flow) | setup slack >= 0 | -17.8 ps before the ECO stage (S12's views), +18.0 ps after it in the stage's own session (30 cells to LVT, 8 to RVT, 125 hold and 13 port buffers) | T17 |
 | hold, top, global route (flow) | >= 0 | +10.0 ps after the repair (10 ps margin, 440 buffers) | T13 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 (2 with the beat in its slot) | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 (13 clock edges from the transfer) | `make latency-check` |
 | slice cells at first synthesis | about 26,000 (limit 78,000) | 31,359 with `BANKS = 2` | S6 |
 | slice starting utilization | 54% | 54.1% | S6 |
-| SLVT share, slice | at most 35% | 22.7% | S12 |
-| SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T13 |
+| SLVT share, slice | at most 35% | 22.7% | S14 |
+| SLVT share, top | at most 35% | 0.0% (the spine uses LVT and RVT only) | T17 |
 | channel between slices | at most 12 um | 10.596 um | T11 |
-| static IR drop, slice | 1% | 0.60% | S12 |
-| static IR drop, top | 2% | 0.73% | T16 |
-| port register skew, slice | 62.5 ps | 53.1 ps at SS | S12 |
-| clock pin slew, slice | 60 ps at TT | 29.1 ps | S12 |
-| clock pin slew, top | 60 ps at TT | 26.6 ps (T12: 88.3 ps at `beat_count[104]/CLK`) | T16 |
-| power, slice | (reported) | 28.57 mW at TT, workload `test=hazard` | S12 |
-| power, top | (reported) | 8.49 mW at TT for the spine, workload; with four slices at S12's 28.57 mW, about 122.8 mW (summed here, not by sign-off; T13: 121.5 mW) | T16 |
-| DRC, LVS, routing, slice | clean | clean | S12 |
-| DRC, LVS, routing, top | clean | clean: sign-off DRC on 237 of 1,184 windows, LVS and routing pass | T16 |
-| equivalence, top (sign-off) | final netlist equivalent to synthesis | passes (T12 failed on the restitch, DR-32) | T16 |
+| static IR drop, slice | 1% | 0.60% | S14 |
+| static IR drop, top | 2% | 0.73%; 1.33% with the slice's (`make check-ir-split`) | T17 |
+| port register skew, slice | 62.5 ps | 53.2 ps at SS | S14 |
+| clock pin slew, slice | 60 ps at TT | 29.1 ps | S14 |
+| clock pin slew, top | 60 ps at TT | 26.6 ps (T12: 88.3 ps at `beat_count[104]/CLK`) | T17 |
+| power, slice | (reported) | 28.58 mW at TT, workload `test=hazard` | S14 |
+| power, top | (reported) | 122.83 mW at TT with the four slices, workload (sign-off's own sum; T16 recorded 8.49 mW, the spine alone) | T17 |
+| DRC, LVS, routing, slice | clean | clean | S14 |
+| DRC, LVS, routing, top | clean | clean: sign-off DRC on 237 of 1,184 windows, LVS and routing pass | T17 |
+| equivalence, top (sign-off) | final netlist equivalent to synthesis | passes (T12 failed on the restitch, DR-32) | T17 |
 | no unknown control output after reset (Icarus) | none | none at either level | `make xcheck` |
-| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S12); top 41 of 41 (final netlist of T13, before the rerun of its filler stage) | S12, T13 |
-| flat timing, both levels | no miss | fails: func slow setup -0.7 ps (4 endpoints), fast hold -4.0 ps (func) and -3.0 ps (shift); T13 with S10: setup +6.8 ps, hold -3.0 ps | T16 |
+| scan shift through every chain | every chain | slice 8 of 8 (final netlist of S14); top 41 of 41 (final netlist of T17) | S14, T17 |
+| flat timing, both levels | no miss | fails in one of four runs: func slow setup -14.4 ps (`scan_in[16]` through a T17 port buffer, 2 endpoints); func fast, shift slow and shift fast pass, hold +7.9 ps (T16: -0.7 ps setup, -4.0 ps hold) | T17 |
 
 Closed:
 - RTL freeze: the slice at commit 6b4bdd3 (the commit checker's reset guard of DR-31; its
-  layout is now S12's, synthesized from that source in S11), the top at b8147d4 (the assertion
+  layout is now S14's: S12's route, synthesized from that source in S11, with the ECO stage), the top at b8147d4 (the assertion
   of DR-30; synthesis gives T13's netlist but for the source line numbers in its attributes).
   Both benches pass every run, and coverage (slice 100% of lines and branches, top 100% of
   lines and 98.7% of branches) and mutants run in CI.
 - The scan restitch rewires only the scan path (DR-32). It stops if any other pin changed its
-  driver, a check that names the T12 fault on T12's placement. T13's final netlist passes sign-off's `equiv` and `rtl` checks, and the workload bench runs on it, so `power` and `ir` pass too.
-- Top setup (T13): the ECO stage took the routed block from -4.0 ps to +7.7 ps by threshold
-  voltage swaps alone (runs/t13_top_restitch_eco.rst). Sign-off's setup passes at every corner in both modes; only the output delay of `scan_out[22]` misses (see Open).
-- Gate simulation at the top (DR-31) : the slice's commit checker waits for a first reset, and the top's gate simulation passes all 18 runs (T13).
+  driver, a check that names the T12 fault on T12's placement. T13's and T17's final netlists pass sign-off's `equiv` and `rtl` checks, and the workload bench runs on it, so `power` and `ir` pass too.
+- Sign-off at both levels (S14, T17): SIGNOFF PASS on the locked limits, with no pending
+  row. The ECO stage's buffers mended what swaps could not: the slice's dense input hold, the
+  top's hold at slice inputs, skid registers and scan hops, the output delay of
+  `scan_out[22]` and four APB port nets over the transition limit
+  (runs/s13_s14_t17_eco_buffers.rst). Its router ended clean on both levels: the stage
+  unroutes only the nets it touches, and the net of the pin that stopped T14 and T15
+  (DRT-1231) from the start.
+- The ECO stage takes back a threshold voltage swap that leaves the other side's slack under
+  its margin (S13's setup miss, a flip-flop made RVT for hold).
+- Top setup before the buffers (T13): threshold voltage swaps alone took the routed block
+  from -4.0 ps to +7.7 ps (runs/t13_top_restitch_eco.rst).
+- Gate simulation at the top (DR-31): the slice's commit checker waits for a first reset, and the top's gate simulation passes all 18 runs (T13, T17).
 - The slice port budget is revised once, from T13's flat timing: the dense inputs hold
   against data 20 ps early. Each port's worst flat slack over the four copies, before (T13
   with S10) and after (T16, T13's top with S12), is tabled in runs/s11_s12_slice_budget.rst.
   The revision did not mend the dense inputs' flat hold (-0.5 ps before, -4.0 ps after; see
-  Open).
-- Both levels' sign-off figures are in runs/signoff.csv (S12 and T16, written by `--record`).
+  Open). After the ECO stage (S14 with T17) flat hold passes in both modes (+7.9 ps).
+- Both levels' sign-off figures are in runs/signoff.csv (S14 and T17, written by `--record`).
 - Slice timing: the flow repairs setup (10 ps margin), hold and, since S12, transitions (15%
   margin) again on global routing's parasitics before detailed routing. S12's sign-off passes
   every transition; S11, without the slew margin, had 3 pins over. S9, without that repair, missed setup by 55.1 ps and
@@ -114,31 +129,24 @@ Closed:
   dummy loads) as open instead of failing on them.
 
 Open:
-- Slice (S12, sign-off): setup -3.3 ps at SS on 3 endpoints of bank 0's adder
-  (`write_data[119]` to `u_add/sum_stage[22]`, -0.6 ps flat in each copy) and hold -0.07 ps
-  at FF on `dense_in_data[33]` against the revised budget. The ECO stage's swaps did not reach
-  either: the adder path read 9 ps better in the flow, and the dense input's cells are RVT
-  hold buffers already.
-- Top hold (T16, sign-off): -6.1 ps at FF on 13 endpoints and -0.08 ps at TT on 1, in both
-  modes: the west slices' dense inputs (`dense_in_data[33]` into `u_slice_sw`, -6.1 ps),
-  `ret0_slice[0]` to a return skid register (-3.4 ps) and the snapshot crossing into the
-  counters' scan inputs. Flat timing reads -4.0 ps at the same dense input: S12's dense stage
-  clock leaf arrives late, and the slice's five hold buffers on that input only matched it.
-- Output setup on `scan_out[22]`: -29.4 ps at SS (T16; -3.9 ps in T13 with S10). S12's
-  clock-to-`scan_out[6]` arc is 25.6 ps slower than S10's, and the east slice's chain crosses
-  the die to the west-edge scan ports.
-- Slew on 4 APB port nets at SS (T13, T16): `input24/A` 0.337 ns and `output2187/Y` 0.330 ns
-  against 0.32 ns, between a west-edge pin and its buffer 143 to 187 um away.
-- The ECO stage's buffer step (hold buffers, and buffers on long port nets) mended hold to
-  -0.4 ps and met the output delay on T13's routed top (T15), but the router stopped twice on
-  a pin without access (`beat_count[4]/SE`, DRT-1231) and ended at 723 violations after the
-  unrouted net was routed again, and the midway port buffers put 19 pins over the slew limit.
-  The step is off (runs/t14_t15_top_eco_buffers.rst).
-- The top's recorded power in runs/signoff.csv (8.49 mW) leaves out the slices, since T16's
-  `levels` check failed in that run; the next whole top run will read about 122.8 mW and
-  must be recorded again.
-- The hand-off views of the top were written from T13 with S10's views (`make
-  top-views-final`); `make handoff` has not been run on T16, and `make flat-timing` fails (T16).
+- Flat timing fails in mode `func` at SS: -14.4 ps from `scan_in[16]` and -0.7 ps from
+  `scan_in[23]` into slice scan inputs (T17 with S14). The first path runs through a port
+  buffer that T17 put on a scan input within 15% of the transition limit; the channels
+  between the slices are closed to cells, so that buffer stands at the spine's edge, 110 um
+  from its pin, and adds 67 ps. Flat timing also takes its port budgets from the register
+  nearest the mean arrival of all registers, the slices' included, 30.2 ps later at SS than
+  the top's own reference, so the same path holds about 16 ps at the top's sign-off. T18
+  (port buffers only over the limit) was in detailed routing when this text was written.
+- The slices' registers clock 37 to 47 ps after the spine's mean at SS and 31 to 37 ps at FF
+  (`make check-targets-top` on T17), where the plan has them level with it (DR-9); the top's tree
+  was balanced against S10's views. Sign-off passes, and this offset is what moves the flat
+  budgets.
+- The ECO stage's own session reads port paths about 12 ps better than sign-off (T16:
+  -17.8 ps before the swaps against -29.4 ps), from its constraints, not its extraction; the
+  port setup margin of 20 ps covers it. Not traced further.
+- `make signoff` from a clean checkout was not run after these runs: T17's filler stage ran
+  the ECO script of commit 55de0be, and the committed script (take-back of swaps, port
+  buffers only over the limit) would make T18's layout instead.
 - The mutant check of the slice passes (96.7% of all mutants, 95% of control mutants) and
   lists two survivors in every run: bit 2 of bank 1's word address (`rtl/gru_slice.sv` line
   233) and `u_segment_tree.out_valid_a` stuck at 1. Both were traced cycle by cycle in
@@ -163,8 +171,9 @@ Open:
 - The spine's eight `clk` scan chains hold about 1,245 flip-flops each, against 465 in each
   slice chain, so a pattern shifts 2.7 times longer than balanced chains would need.
 - The top's scan ports all sit on the west edge, as the plan sets, so the east slices' chains
-  cross the die: `scan_out[22]` from `u_slice_se/scan_out[6]` misses output setup by a few
-  picoseconds in T12 and T13.
+  cross the die: the output delays of `scan_out[21]` and `scan_out[22]` from `u_slice_se`
+  are the top's worst setup paths (+5.7 ps in T17 after two repeaters went to LVT; -29.4 ps
+  in T16).
 - Three top branches are not covered: the command hold waiting on a busy crossing, the drain
   engine waiting on a busy pipeline at the top, and `test_mode` in the reset synchronizer.
 
@@ -195,10 +204,10 @@ rules depend on the previous stage's database and the design files. The top's tr
 filler stages also depend on their hook scripts (flow/gru_top/config.mk); the other hook
 scripts under flow/gru_top, flow/gru_slice and flow/scripts are not stage prerequisites, so
 after a change to one of those, remove that stage's database so that it and every later stage
-run again. build/input_stamps.txt was not recorded after S12 and T16: build/ holds S12's
-slice and T16 (T13's routed top with S12's GDS merged, whose filler stage ran the ECO script of
-9ea0488), so the next `make signoff` builds the slice again from its global route stage
-and the top from its synthesis, since the slice views it reads are newer.
+run again. build/ holds S14's slice (S12's global and detailed route,
+the ECO stage of 614a135) and T17's top (T13's route, the ECO stage of 55de0be, S14's GDS
+merged), and build/input_stamps.txt was not recorded after them, so the next `make signoff`
+builds the slice again from its global route stage and the top from its synthesis.
 
 CI (`.ci/run`) passed in a clean clone of commit 4babd86 with an empty HOME ("ci: 11 passed,
 0 failed") in about 27 minutes (15:37 to 16:04), beside the top's sign-off run of T16 on 8
