@@ -32,4 +32,4 @@ T16,gru_top,T13's layout (9ea0488) with S12's slice,"GDS (re-merged) and sign-of
 S13,gru_slice,55de0be (ECO stage on S12's routed database),"GDS and sign-off (SIGNOFF FAIL on slack only)",-2.4 (sign-off func SS),-3.4,+7.8 (sign-off FF),0,"clean (sign-off DRC, LVS, routing)",4527,runs/s13_s14_t17_eco_buffers.rst
 S14,gru_slice,614a135 (ECO stage on S12's routed database),"GDS and sign-off, SIGNOFF PASS",+19.9 (sign-off func SS),0,+7.9 (sign-off FF),0,clean,4527,runs/s13_s14_t17_eco_buffers.rst
 T17,gru_top,55de0be (ECO stage on T13's routed database; S14's slice),"GDS and sign-off, SIGNOFF PASS",+5.7 (sign-off func SS),0,+1.7 (sign-off FF),0,"0 (router), sign-off DRC clean",6830,runs/s13_s14_t17_eco_buffers.rst
-T18,gru_top,b9af09e (ECO stage on T13's routed database; S14's views),"detailed route (running)",,,,,,,runs/s13_s14_t17_eco_buffers.rst
+T18,gru_top,b9af09e (ECO stage on T13's routed database; S14's views),"GDS; sign-off stopped after slack and electrical passed (flat timing -20.9 ps at scan_in[31])",met (sign-off),,met (sign-off),0,"0 (router), sign-off DRC not run",,runs/s13_s14_t17_eco_buffers.rst

@@ -22,8 +22,9 @@ The ECO stage (``flow/scripts/eco.tcl``, the filler stage's hook) changed for th
   an output port's midway;
 - the slice runs the buffer step too (hold buffers only), and its swaps aim 15 ps above zero.
 
-Probes of sign-off's own parasitics on S12 and T16, read with the flattened constraints that
-sign-off wrote (``timing/func/CORNER/effective.sdc``), counted the endpoints near the limit
+Scratch timing queries in OpenROAD (not kept in the repository) on sign-off's own parasitics
+of S12 and T16, with the flattened constraints that sign-off wrote
+(``timing/func/CORNER/effective.sdc``), counted the endpoints near the limit
 before the runs: at the slice 1 endpoint under 0 ps of hold at FF, 5 under 5 ps and 18 under
 10 ps, and 11 endpoints under 15 ps of setup at SS, all of bank 0's adder from
 ``write_data[119]``; at the top 13 under 0 ps of hold at FF, 77 under 5 ps and 517 under
@@ -186,7 +187,7 @@ scan-check-top`` (41 of 41 chains) pass. The top's views were written one corner
 (``make top-views-final``'s loop, 570.4 ps of mean register arrival at SS) and ``make
 handoff`` collected both levels.
 
-Before sign-off, sign-off's own constraints (``effective.sdc`` of T16's run) on T17's final
+Before sign-off, a scratch query with sign-off's own constraints (``effective.sdc`` of T16's run) on T17's final
 database and its flow parasitics gave the same figures within a picosecond: worst setup
 +6.1 ps at ``scan_out[21]``, worst hold +2.3 ps at FF. On T16 the flow's and sign-off's
 parasitics read ``scan_out[22]`` at -29.6 and -29.4 ps: the 12 ps by which the ECO stage's own
@@ -230,5 +231,46 @@ under the port setup margin, and hold swaps are taken back where they cost setup
     [INFO FLW-1412] 120 hold buffers inserted in 2 rounds.
     [INFO FLW-1414] 239 nets touched, 115 of them lost their wires.
 
-At the time of this record T18's detailed route was in its second round (654 violations
-after the first). T17 stays the top of record unless T18 is signed off.
+    [INFO DRT-0199]   Number of violations = 654.    (round 0)
+    [INFO DRT-0199]   Number of violations = 325.
+    [INFO DRT-0199]   Number of violations = 312.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.      (round 4)
+    [INFO FLW-1417] After the buffers, worst max slack 21.0 ps at scan_out[21].
+    [INFO FLW-1417] After the buffers, worst min slack 9.1 ps at u_return_xbar.g_slice[2].g_entry[2].stored[319]$_DFF_P_/D.
+
+No swap was taken back, so T18's swaps are T17's. The four port buffers are on the nets over
+the limit: ``apb_rdata[29]``, ``apb_rdata[8]``, ``apb_rdata[9]`` (midway) and ``apb_write``
+(at the spine's edge). The stage took 1 h 40 min at 6 threads, beside T17's sign-off and a CI
+run. The router again ended clean in five rounds.
+
+Flat timing (T18 with S14):
+
+::
+
+    flat timing: func  slow  setup    -20.9 ps  hold     22.7 ps  unannotated   0  open 2410  unclocked   0  FAIL
+    flat timing: func  fast  setup    234.7 ps  hold      7.9 ps  unannotated   0  open 2410  unclocked   0  PASS
+    flat timing: shift slow  setup    678.3 ps  hold     22.7 ps  unannotated   0  open 2410  unclocked   0  PASS
+    flat timing: shift fast  setup    842.2 ps  hold      7.9 ps  unannotated   0  open 2410  unclocked   0  PASS
+
+``scan_in[16]`` now holds +8.4 ps, but ``scan_in[31]``, which lost its port buffer, misses by
+20.9 ps into ``u_slice_ne/u_dense_stage/out_data[36]/SI``: its port's driving cell drives
+34.1 fF (a 280 ps transition, 137.5 ps), and inside the slice the same scan input runs
+through five RVT ``BUFx2``, two of them S14's ECO hold buffers (67.2 and 26.9 ps). The
+``scan_in[23]`` path into the south-east copy reads -0.7 ps as in T17. Both runs thus leave a
+flat setup miss at a slice scan input in mode ``func``, where the scan enable is held at 0.
+
+T18's sign-off (``-j 10 --record``, no pending row) was stopped after 15 checks had passed,
+slack (30 of 30) and electrical (13 of 13) among them, since flat timing had decided against
+it; DRC, LVS, routing and the rest were not run and nothing was recorded. T17 stays the top of
+record, and the top's configuration goes back to its port margin (``ECO_PORT_SLEW_MARGIN`` is
+no longer set; the option stays in the stage).
+
+Outcome
+-------
+
+S14 and T17 are the design of record, each SIGNOFF PASS with no pending row. The remaining
+miss is flat timing's setup at slice scan inputs in mode ``func`` at SS (-14.4 ps in T17). It
+comes from the long scan input nets from the west edge, the slices' own scan input buffers
+and hold buffers, and flat timing's later reference; the top's sign-off, which takes its
+budgets from the spine's registers, passes the same paths.

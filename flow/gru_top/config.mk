@@ -131,11 +131,13 @@ export ECO_PORT_LENGTH = 100
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 15
 export ECO_PORT_SETUP_MARGIN = 20
-# Only port nets over the transition limit get a buffer (T17 buffered five
-# scan inputs within 15% of it, and flat timing then read -14.4 ps of setup at
-# SS on scan_in[16]). The channels between the slices are closed to cells, so
-# an input port's buffer lands at the spine's edge, about 108 um from its pin.
-export ECO_PORT_SLEW_MARGIN = 0
+# Port nets within ECO_SLEW_MARGIN of the transition limit get a buffer (T17:
+# 13, five of them scan inputs). The channels between the slices are closed to
+# cells, so an input port's buffer lands at the spine's edge, about 108 um from
+# its pin. T17's buffer on scan_in[16] then cost flat timing 14.4 ps of setup
+# at SS in mode func; T18 buffered only the four nets over the limit
+# (ECO_PORT_SLEW_MARGIN = 0) and flat timing read -20.9 ps at scan_in[31],
+# which had lost its buffer, so T17's choice stands.
 export ECO_PORT_INPUT_FRACTION = 0.1
 export ECO_NEIGHBOUR = 0
 export ECO_UNROUTE_PINS = beat_count[4]$$_SDFF_PP0_/SE

@@ -44,9 +44,10 @@ Flat timing across both levels (`make flat-timing`, T17 with S14) still fails in
 at SS: -14.4 ps at `scan_in[16]` into a slice scan input, through one of five port buffers
 that T17 put on scan inputs whose transitions were within 15% of the limit (the flat budgets
 also stand 30 ps later than the top's, since flat timing counts the slices' registers in the
-mean arrival). T18 repeats T17 with port buffers only on nets over the limit; it was still in
-detailed routing when this text was written. Each figure names its run, and runs/runs.csv
-gives each run's commit.
+mean arrival). T18 repeated T17 with port buffers only on nets over the limit: its slack and
+electrical checks passed at sign-off, but flat timing then missed by 20.9 ps at `scan_in[31]`,
+which had lost its buffer, so its sign-off was stopped and T17 stays the top of record. Each
+figure names its run, and runs/runs.csv gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -135,8 +136,11 @@ Open:
   between the slices are closed to cells, so that buffer stands at the spine's edge, 110 um
   from its pin, and adds 67 ps. Flat timing also takes its port budgets from the register
   nearest the mean arrival of all registers, the slices' included, 30.2 ps later at SS than
-  the top's own reference, so the same path holds about 16 ps at the top's sign-off. T18
-  (port buffers only over the limit) was in detailed routing when this text was written.
+  the top's own reference, so the same path holds about 16 ps at the top's sign-off. T18,
+  with port buffers only over the limit, moved the miss to `scan_in[31]` (-20.9 ps), whose
+  slice scan input runs through five RVT buffers, two of them S14's ECO hold buffers. A fix
+  wants the scan inputs' port paths and the slices' scan input hold buffers looked at
+  together; it was not tried.
 - The slices' registers clock 37 to 47 ps after the spine's mean at SS and 31 to 37 ps at FF
   (`make check-targets-top` on T17), where the plan has them level with it (DR-9); the top's tree
   was balanced against S10's views. Sign-off passes, and this offset is what moves the flat
@@ -144,9 +148,11 @@ Open:
 - The ECO stage's own session reads port paths about 12 ps better than sign-off (T16:
   -17.8 ps before the swaps against -29.4 ps), from its constraints, not its extraction; the
   port setup margin of 20 ps covers it. Not traced further.
-- `make signoff` from a clean checkout was not run after these runs: T17's filler stage ran
-  the ECO script of commit 55de0be, and the committed script (take-back of swaps, port
-  buffers only over the limit) would make T18's layout instead.
+- `make signoff` from a clean checkout was not run after these runs. T17's filler stage ran
+  the ECO script of commit 55de0be at 8 threads; the committed script adds the take-back of
+  swaps (which took none back on T13's database in T18) and the unused port margin option,
+  and `make signoff` runs the top at 12 threads, so a rebuild follows T17's choices but its
+  route need not be identical.
 - The mutant check of the slice passes (96.7% of all mutants, 95% of control mutants) and
   lists two survivors in every run: bit 2 of bank 1's word address (`rtl/gru_slice.sv` line
   233) and `u_segment_tree.out_valid_a` stuck at 1. Both were traced cycle by cycle in
@@ -209,11 +215,11 @@ the ECO stage of 614a135) and T17's top (T13's route, the ECO stage of 55de0be, 
 merged), and build/input_stamps.txt was not recorded after them, so the next `make signoff`
 builds the slice again from its global route stage and the top from its synthesis.
 
-CI (`.ci/run`) passed in a clean clone of commit 4babd86 with an empty HOME ("ci: 11 passed,
-0 failed") in about 27 minutes (15:37 to 16:04), beside the top's sign-off run of T16 on 8
-jobs. The slice's global placement runs on eight threads in CI (10 minutes here). The slice
-through global placement, then the top's placement on trial slice views and its early sign-off
-set the time. CI aims at 20 minutes and is not there yet.
+CI (`.ci/run`) passed in a clean clone of commit 822071b with an empty HOME ("ci: 11 passed,
+0 failed") in 28 min 15 s (20:41 to 21:09), beside T18's ECO route on 6 threads. The slice's
+global placement runs on eight threads in CI (10 minutes here). The slice through global
+placement, then the top's placement on trial slice views and its early sign-off set the
+time. CI aims at 20 minutes and is not there yet.
 
 `build/` holds every result and may be a link to a cache folder. Runs are recorded in
 runs/runs.csv, with a record for each run that decided something.
