@@ -27,12 +27,13 @@ the sign-off configuration of this text's commit). Both whole runs were made wit
 
 Both came from the ECO stage (flow/scripts/eco.tcl) on routed databases of earlier runs: S14
 on S12's routed slice, T17 on T13's routed top. The stage swaps threshold voltages, then puts
-a delay buffer in front of each endpoint under the hold margin and a buffer on port nets over
-the transition limit or under the port setup margin, and routes only the nets it touched
+a delay buffer in front of each endpoint under the hold margin and a buffer on long port nets
+within 15% of the transition limit or under the port setup margin, and routes only the nets
+it touched
 (runs/s13_s14_t17_eco_buffers.rst):
 
 - S13 (slice, 66 hold buffers, router clean in 4 rounds) passed hold but missed setup by 2.4 ps:
-  a hold swap had made the first flip-flop of bank 0's adder path RVT, at a cost of 49 ps
+  a hold swap had made the first flip-flop of bank 0's adder path RVT, at a cost of about 49 ps
   against the 30 ps guard read before the swap. Each swap now reads the other side again and
   is taken back under its margin. S14 (72 hold buffers) passes at +19.9 ps setup and +7.9 ps
   hold.
