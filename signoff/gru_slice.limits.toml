@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 # Accumulator SRAM power
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Slice outline at RTL freeze, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18201

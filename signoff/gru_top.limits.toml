@@ -66,3 +66,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 8.0
+
+# Top outline at RTL freeze: four slices, the spine and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 114585
