@@ -47,9 +47,6 @@
 # buffer's.
 
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 
 # Extract the routed wires in a session of their own and read them at each
 # corner. Extraction drops the router's patches from the database it runs on:
@@ -70,6 +67,15 @@ file delete $routed
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+
+# Read the constraints on the extracted wires, so that each port budget's
+# reference register is the one nearest the mean clock arrival as sign-off
+# finds it. Read before the parasitics, the reference was chosen on unwired
+# clock nets, and the top's port paths read about 12 ps better than at
+# sign-off (run T17).
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
     utl::info FLW 1401 "$label:"
