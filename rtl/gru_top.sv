@@ -156,8 +156,14 @@ module gru_top (
     assign pclk_half_rst = apb_rst || core_rst_in_pclk;
 
     // Pipeline the reset to each slice
-    always_ff @(posedge clk) begin
-        slice_rst_n <= {4{!core_rst}};
+    // Each slice gets a stage of its own beside its pins. Synthesis merges
+    // identical flip-flops, which left one register driving all four rst_n
+    // pins across the die, so each stage carries the keep attribute.
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+        (* keep *)
+        always_ff @(posedge clk) begin
+            slice_rst_n[slice] <= !core_rst;
+        end
     end
 
     // Gather the return ports

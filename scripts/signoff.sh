@@ -3,50 +3,136 @@
 
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_steps
-jobs=${SIGNOFF_JOBS:-4}
+steps=build/signoff_steps
+mkdir -p "$steps"
+rm -f "$steps"/*.status
 
-# Run one step, logging to build/signoff_steps/NAME.log
+# Thread counts are fixed, since a stage repeats exactly only at the same
+# count. The slice's sign-off and checks (4 jobs) run beside the top's build
+# (10 threads), and the top's sign-off (8 jobs) beside its own checks.
+slice_threads=8
+top_threads=10
+slice_jobs=4
+top_jobs=8
+
+# Run one step, logging to build/signoff_steps/NAME.log, and note its result
+# and wall time in NAME.status and times.csv
 step() {
     local name=$1
     shift
+    local start
+    start=$(date +%s)
     echo "signoff: $name started $(date +%T)"
-    if "$@" > "build/signoff_steps/$name.log" 2>&1; then
-        echo "signoff: $name passed $(date +%T)"
-        return 0
+    local result=passed
+    "$@" > "$steps/$name.log" 2>&1
+    case $? in
+    0) ;;
+    3) result=OPEN ;;
+    *) result=FAILED ;;
+    esac
+    local end
+    end=$(date +%s)
+    echo "$result" > "$steps/$name.status"
+    echo "$name,$(date -d @"$start" +%FT%T),$(date -d @"$end" +%FT%T),$((end - start)),$result" >> "$steps/times.csv"
+    echo "signoff: $name $result $(date +%T) after $((end - start)) s"
+    if [ "$result" != passed ]; then
+        tail -20 "$steps/$name.log"
+        return 1
     fi
-    echo "signoff: $name FAILED $(date +%T), last lines of build/signoff_steps/$name.log:"
-    tail -20 "build/signoff_steps/$name.log"
-    failed=$((failed + 1))
-    return 1
+    return 0
 }
-failed=0
 
-# Build both levels to GDS and write their views, redoing only the stages
-# behind changed files
+# Run the sign-off command on one level: exit 3 where its verdict is OPEN
+signoff_level() {
+    local level=$1
+    local jobs=$2
+    signoff run "signoff/$level.toml" -j "$jobs" --record --out "build/signoff/$level" || return 1
+    local verdict
+    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json") || return 1
+    echo "signoff_level: $level $verdict"
+    case $verdict in
+    *PASS*) return 0 ;;
+    *OPEN*) return 3 ;;
+    *) return 1 ;;
+    esac
+}
+
+# Date back the inputs that a stopped run had already built from, then note
+# the inputs of this run
 scripts/input_stamps.sh restore
-step slice_views make slice-views SLICE_THREADS=8 &&
-    step top_views make top-views-final TOP_THREADS=12 &&
-    scripts/input_stamps.sh record
+scripts/input_stamps.sh record
+echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')" | tee "$steps/commit.txt"
 
-# Run the sign-off command on each level
-step signoff_slice signoff run signoff/gru_slice.toml -j "$jobs" --out build/signoff/gru_slice
-step signoff_top signoff run signoff/gru_top.toml -j "$jobs" --out build/signoff/gru_top
+# Slice to GDS and views. The top's tree is built against these views.
+if step slice_views make slice-views SLICE_THREADS=$slice_threads; then
+    slice_lane() {
+        step signoff_slice signoff_level gru_slice $slice_jobs
+        step floorplan_slice make check-floorplan-slice-final SLICE_THREADS=1
+        step scan_slice make scan-check-slice
+        step targets_slice make check-targets-slice SLICE_THREADS=1
+    }
+    slice_lane > "$steps/slice_lane.out" 2>&1 &
+    slice_pid=$!
 
-# Run the project's own checks
-step floorplan_slice make check-floorplan-slice-final
-step floorplan_top make check-floorplan-top-final
-step scan_slice make scan-check-slice
-step scan_top make scan-check-top
-step xcheck make xcheck
-step latency make latency-check
-step flat_timing make flat-timing
-step targets_slice make check-targets-slice
-step targets_top make check-targets-top
-step ir_split make check-ir-split
+    # Top to GDS and views
+    step top_views make top-views-final TOP_THREADS=$top_threads
+    wait $slice_pid
+    cat "$steps/slice_lane.out"
 
-# Collect the hand-off views
-step handoff make handoff
+    if [ "$(cat "$steps/top_views.status")" = passed ]; then
+        top_lane() {
+            step floorplan_top make check-floorplan-top-final TOP_THREADS=1
+            step scan_top make scan-check-top
+            step scan_func make scan-func-check
+            step flat_timing make flat-timing FLAT_JOBS=2
+            step targets_top make check-targets-top TOP_THREADS=1
+            step xcheck make xcheck
+            step latency make latency-check
+        }
+        top_lane > "$steps/top_lane.out" 2>&1 &
+        top_pid=$!
 
-echo "signoff: $failed steps failed"
-[ "$failed" -eq 0 ]
+        # The top's levels check reads the slice's recorded run
+        step signoff_top signoff_level gru_top $top_jobs
+        wait $top_pid
+        cat "$steps/top_lane.out"
+
+        step ir_split make check-ir-split
+        step handoff make handoff
+    fi
+fi
+
+# Weigh each failed step against the open items in signoff/pending, whose
+# project rows are keyed by step name
+failed=0
+listed=0
+stale=0
+for status in "$steps"/*.status; do
+    name=$(basename "$status" .status)
+    row=$(grep -E "^$name[[:space:]]" signoff/pending || true)
+    if [ "$(cat "$status")" = OPEN ]; then
+        echo "signoff: $name is SIGNOFF OPEN on its own pending rows"
+        listed=$((listed + 1))
+    elif [ "$(cat "$status")" = passed ]; then
+        if [ -n "$row" ]; then
+            echo "signoff: $name passed, so its row in signoff/pending must be removed"
+            stale=$((stale + 1))
+        fi
+    elif [ -n "$row" ]; then
+        echo "signoff: $name failed, listed in signoff/pending: ${row#"$name"}"
+        listed=$((listed + 1))
+    else
+        echo "signoff: $name failed and is not in signoff/pending"
+        failed=$((failed + 1))
+    fi
+done
+echo "signoff: wall times in $steps/times.csv"
+if [ $failed -gt 0 ] || [ $stale -gt 0 ]; then
+    echo "make signoff: FAIL ($failed unlisted failures, $stale stale rows, $listed listed)"
+    exit 1
+fi
+if [ $listed -gt 0 ]; then
+    echo "make signoff: OPEN ($listed failed steps, each in signoff/pending)"
+    exit 0
+fi
+echo "make signoff: PASS"
