@@ -94,6 +94,8 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        repair costs about 8,000 buffers.
      - high
      - Each slice's ``clk`` pin is fed earlier by the slice's own insertion at each corner.
+       What is left of the lag is held to the specification's slice clock offset, which
+       ``make check-targets-top`` checks in every copy at SS and FF.
      - flat timing at FF, each port's worst hold slack over the four placements
    * - DR-10
      - Skid buffers, arbitration registers, a middle register and output buffers add up to

@@ -419,6 +419,41 @@ top spine registers               the flow's tree builder, behind a chain of BUF
 The slice's mean register arrival is measured the way the port budgets count it, midway
 between early and late arrival, over every register but the macros.
 
+The slice clock offset is a slice copy's mean register arrival (its ``clk`` pin arrival plus
+the ``.insertion`` figure of its view) less the mean arrival at the spine's registers, on the
+routed top. In every copy it must stay within these limits either way, and
+``make check-targets-top`` checks each copy at both corners:
+
+====== ============================
+corner slice clock offset, at most
+====== ============================
+SS     20 ps
+FF     15 ps
+====== ============================
+
+The slice budget counts from the slice's own mean and the top's budgets from the spine's, so an
+offset comes off one side of every slice port path in full. At FF it comes off hold from the
+spine into the slice. The shortest beat paths hold by about 25 ps with no offset (they missed by
+about 80 ps at the 105 ps lag above) and the dense inputs' early budget leaves the top 15 ps, so
+15 ps leaves the beat paths at the top's 10 ps hold repair margin and uses up the dense inputs'
+share. At SS the offset moves the flat timing reference, the register nearest the mean over all
+registers, by about 0.7 ps per ps (30.2 ps for T17's 42 ps), so 20 ps takes 14 ps of the 20 ps
+port setup margin that the top's ECO stage works to. Slice outputs take it from a 750 ps
+outside budget. One BUFx12 delay buffer of the balance moves the offset by 15.2 ps or 22.2 ps
+at SS (spine or slice side) and by 9.2 ps or 13.4 ps at FF, and the copies spread by about
+10 ps at SS and 6 ps at FF. The balance can therefore set the SS offset only to within about
+16 ps (half a slice-side step and half the spread), and 20 ps leaves a little room above that.
+The balance works on the placement estimate, and routing moves the offset by more than the
+limit. On S14's views the check reads T13's tree stage result (``4_cts.odb``) at 1.9 to 5.7 ps
+(SS) and -4.8 to -1.9 ps (FF) from the placement estimate, and the same layout routed (T17) at
+36.9 to 46.6 ps and 30.8 to 37.2 ps. The shift, about 39 ps at SS and 38 ps at FF, is nearly
+the same at both corners, as a difference in wire delay would be, so the tree must aim early
+at the estimate. The tree stage's own balance figures were 14.4 ps (SS) and 10.1 ps (FF) on
+S10's views, and T17 reads 22 ps and 19 ps later than that once the 5.3 ps and 4.9 ps of
+larger S14 insertion are taken off. The stage therefore balances, in its own terms, to 22 ps
+early at SS and 19 ps early at FF (``SLICE_CLOCK_AIM``). It also takes back a delay buffer
+that brings the worse corner no closer to that aim, which T13 kept.
+
 In mode ``func`` a cycle of 1,250 ps leaves 1,215 ps after the 35 ps setup uncertainty. The
 return ports have 540 ps of input delay, which leaves about 675 ps from the pin to the skid
 buffer register, and every slice port path is register to register, so the slice budget is
@@ -460,11 +495,25 @@ Full scan uses ASAP7 ``SDFH`` flip-flops, swapped in after synthesis and stitche
 ================================ ====== ============================ ==========
 chains                           count  clock                        top bits
 ================================ ====== ============================ ==========
-each slice                       8      ``clk``                      8s+7:8s
+each slice, with a spine tail    8      ``clk``                      8s+7:8s
 spine                            8      ``clk``                      39:32
 spine                            1      ``pclk``                     40
 total at the top                 41
 ================================ ====== ============================ ==========
+
+A pattern shifts for as long as the longest chain, so the 40 ``clk`` chains are stitched to
+one length. A slice holds 3,720 scan flip-flops in 8 chains of 465, and the spine about 9,960
+on ``clk``, so the mean is about 621 (24,840 over 40). Each slice chain therefore leaves its
+slice at ``scan_out[p]`` and continues through a tail of about 156 spine flip-flops before it
+reaches the top's ``scan_out[8s+p]``, and the spine's own eight chains take the rest, about
+621 each. Without the tails the spine chains held 1,245 each, 2.7 times the slice chains.
+
+The tails of the two slices of each half of the die come from the band of spine rows nearest
+their scan pins, one strip a tail, east and west slices alternating. Each tail ends on the
+spine's west side, nearest the west-edge scan ports: an east slice's tail runs west along its
+strip, and a west slice's runs east along the lower half of its strip and back along the upper
+half. The top reads each slice chain's length from the slice views (``gru_slice_scan.txt``).
+The floorplan check holds the longest ``clk`` chain within 1% of the mean.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``gru_clock_gate``, with the gate's SE pin
 on ``scan_en``, so every gated register shifts. In ``test_mode`` the reset synchronizers are

@@ -18,7 +18,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" $(SLICE_FLOW_OPTIONS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
-	slice-views slice-views-trial slice-gpl slice-gpl-check slice-clean
+	slice-views slice-views-trial slice-scan-lengths slice-gpl slice-gpl-check slice-clean
 
 slice-synth:
 	TMPDIR=/tmp $(SLICE_FLOW) synth
@@ -45,9 +45,15 @@ slice-final: slice-route
 # several corners loaded, the fast view got the slow clock-to-output. Each
 # view comes from the constraints without the driving cell, which the timing
 # model would count into every arc.
+# The views are written again only when the layout or their script changes,
+# since the top's stages are redone whenever the slice views change.
 SLICE_VIEW_CORNERS = slow fast typical
 
 slice-views: slice-final
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/gru_slice.gds
+
+$(SLICE_VIEWS)/gru_slice.gds: $(SLICE_RESULTS)/6_final.gds $(SLICE_ROOT)/flow/scripts/write_views.tcl \
+		$(SLICE_ROOT)/flow/scripts/scan_lengths.tcl $(SLICE_ROOT)/constraints/gru_slice_func.sdc
 	mkdir -p $(SLICE_VIEWS)
 	for corner in $(SLICE_VIEW_CORNERS); do \
 		$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/write_views.tcl \
@@ -55,7 +61,18 @@ slice-views: slice-final
 			VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
 			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/gru_slice.gds
+	$(MAKE) --no-print-directory slice-scan-lengths
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# Write the length of each slice chain beside the views, for the top's
+# chain balance
+SLICE_SCAN_SOURCE ?= 6_final
+
+slice-scan-lengths:
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/scan_lengths.tcl \
+		SCAN_ODB=$(SLICE_RESULTS)/$(SLICE_SCAN_SOURCE).odb SCAN_LENGTHS=$(SLICE_VIEWS)/gru_slice_scan.txt \
+		RUN_LOG_NAME_STEM=scan_lengths
 
 # Write trial views of a placed slice for the top's placement. They carry
 # placement parasitics and an ideal clock, so the top's timing against them is
@@ -69,6 +86,7 @@ slice-views-trial:
 		cp $(SLICE_RESULTS)/gru_slice_$$corner.lib $(SLICE_VIEWS)/ || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/gru_slice.lef $(SLICE_VIEWS)/
+	$(MAKE) --no-print-directory slice-scan-lengths SLICE_SCAN_SOURCE=$(SLICE_TRIAL_SOURCE)
 
 # Check the globally placed slice for unconstrained endpoints, unmatched names,
 # illegal macros and open supplies. The check makes its own reports, so the

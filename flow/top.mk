@@ -17,6 +17,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-views:
 	test -f $(SLICE_VIEWS)/gru_slice.lef || $(MAKE) slice-views
+	test -f $(SLICE_VIEWS)/gru_slice_scan.txt || $(MAKE) slice-scan-lengths
 
 top-synth: top-views
 	$(TOP_FLOW) synth

@@ -467,9 +467,10 @@ check "routing layers" {
 
 # Scan chains
 
-# Follow scan_in[i] through SI and QN pins to the next scan port
-proc trace_chain {index} {
-  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+# Follow scan_in[i], or the net start where given, through SI and QN pins to
+# the next scan port
+proc trace_chain {index {start ""}} {
+  set net [expr {$start eq "" ? [[$::block findBTerm "scan_in\[$index\]"] getNet] : $start}]
   set chain {}
   while {[llength $chain] <= [llength $::flops]} {
     set next ""
@@ -494,26 +495,105 @@ proc trace_chain {index} {
   return [list $chain "loops"]
 }
 
+# At the top, chain n of a slice's scan pin p runs from scan_in[n] to the
+# slice's scan_in[p], through the slice, and on from its scan_out[p] through
+# a tail of spine flip-flops to scan_out[n]
+proc slice_tails {} {
+  set tails {}
+  foreach {name first} [setting SCAN_SLICE_CHAINS] {
+    set slice [$::block findInst $name]
+    if {$slice eq "NULL"} {
+      error "slice instance $name not found"
+    }
+    foreach iterm [$slice getITerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> pin]} {
+        lappend tails [list [expr {$first + $pin}] $slice $pin]
+      }
+    }
+  }
+  return $tails
+}
+
+# Return each slice chain's length from the slice views
+proc slice_chain_lengths {} {
+  set path [setting SLICE_VIEWS]/gru_slice_scan.txt
+  set channel [open $path]
+  set lengths {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {![regexp {^chain (\d+) length (\d+)$} $line -> pin length]} {
+      close $channel
+      error "unreadable line in $path: $line"
+    }
+    dict set lengths $pin $length
+  }
+  close $channel
+  return $lengths
+}
+
 check "scan chains" {
   set chains [expr {$level eq "gru_slice" ? {0 1 2 3 4 5 6 7} : {32 33 34 35 36 37 38 39 40}}]
-  set complete 0
-  set problems {}
-  set covered {}
+  set starts {}
   foreach index $chains {
-    lassign [trace_chain $index] chain problem
+    lappend starts $index ""
+  }
+  set problems {}
+  if {$level eq "gru_top"} {
+    foreach tail [slice_tails] {
+      lassign $tail index slice pin
+      lappend chains $index
+      lappend starts $index [[$slice findITerm "scan_out\[$pin\]"] getNet]
+      set entry [$slice findITerm "scan_in\[$pin\]"]
+      if {[lsearch [reached [[$::block findBTerm "scan_in\[$index\]"] getNet]] $entry] < 0} {
+        lappend problems "scan_in\[$index\] does not reach [$slice getName]/scan_in\[$pin\]"
+      }
+    }
+  }
+  set complete 0
+  set covered {}
+  set lengths {}
+  foreach {index start} $starts {
+    lassign [trace_chain $index $start] chain problem
     if {$problem eq "" && [llength $chain]} {
       incr complete
     } else {
       lappend problems "chain $index [expr {$problem eq {} ? {is empty} : $problem}]"
     }
     lappend covered {*}$chain
+    dict set lengths $index [llength $chain]
   }
   set unique [llength [lsort -unique $covered]]
-  set figure "$complete of [llength $chains] chains from scan_in\[i\] to scan_out\[i\], $unique of [llength $flops] scan flip-flops on them"
+  set figure "$complete of [llength $chains] chains to scan_out\[i\], $unique of [llength $flops] scan flip-flops on them"
   if {[llength $problems]} {
     append figure ", [lindex $problems 0]"
   }
-  list [expr {$complete == [llength $chains] && $unique == [llength $flops] && $unique == [llength $covered] && [llength $flops]}] $figure
+  list [expr {$complete == [llength $chains] && ![llength $problems] && $unique == [llength $flops] && $unique == [llength $covered] && [llength $flops]}] $figure
+}
+
+# The top's 40 clk chains come out at one length, within chain_spread of
+# their mean, counting each slice chain's length from the slice views
+set chain_spread 0.01
+if {$level eq "gru_top"} {
+  check "scan chain balance" {
+    set slice_lengths [slice_chain_lengths]
+    set clk_lengths {}
+    foreach {index start} $starts {
+      if {$index == 40} continue
+      set length [dict get $lengths $index]
+      foreach tail [slice_tails] {
+        lassign $tail tail_index slice pin
+        if {$tail_index == $index} {
+          incr length [dict get $slice_lengths $pin]
+        }
+      }
+      lappend clk_lengths $length
+    }
+    set longest [tcl::mathfunc::max {*}$clk_lengths]
+    set shortest [tcl::mathfunc::min {*}$clk_lengths]
+    set mean [expr {double([tcl::mathop::+ {*}$clk_lengths]) / [llength $clk_lengths]}]
+    set figure [format "%d clk chains of %d to %d flip-flops, mean %.1f; longest at most %.0f%% over the mean" \
+      [llength $clk_lengths] $shortest $longest $mean [expr {$chain_spread * 100}]]
+    list [expr {[llength $clk_lengths] == 40 && $longest <= $mean * (1 + $chain_spread)}] $figure
+  }
 }
 
 if {$failures} {

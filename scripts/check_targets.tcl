@@ -180,9 +180,10 @@ proc view_insertion {master corner} {
   error "no Liberty file of corner $corner is named ${master}_$corner.lib"
 }
 
-# Measure clock arrival at every register and macro clock pin. No limit applies
-# to these figures, so they are reported, and a check fails only when a sink has
-# no propagated arrival or the figures cannot be measured.
+# Measure clock arrival at every register and macro clock pin. The spread has
+# no limit and is only reported. A check fails when a sink has no propagated
+# arrival, when the figures cannot be measured or, at the top, when a slice
+# copy's clock offset is over its limit.
 if {$timing_error ne ""} {
   verdict "clock arrival" 0 "could not run: $timing_error"
 } else {
@@ -237,23 +238,31 @@ if {$timing_error ne ""} {
     }
   }
 
-  # Compare the registers inside each slice with those of the top, both taken
-  # midway between early and late arrival as the slice's view gives its
-  # insertion. The slice's clock pin is fed early by that insertion, so both
-  # sides of a slice port should see about the same arrival.
+  # Hold the registers inside each slice copy to the slice clock offset from the
+  # top's registers, both taken midway between early and late arrival as the
+  # slice's view gives its insertion. The slice's clock pin is fed early by that
+  # insertion, so both sides of a slice port should see about the same arrival.
   if {$level eq "gru_top"} {
+    # Take the limits in ps from the specification's slice clock offset
+    set offset_limits {slow 20.0 fast 15.0}
+
     foreach corner $::env(CORNERS) {
-      foreach name [lsort [dict keys $macro_pins]] {
-        dict for {kind arrival} [dict get $macro_pins $name] {
-          lassign $kind master clock
-          check "clock $clock $corner [file dirname $name] registers" {
-            set pin_time [dict get $arrival $corner]
-            set insertion [view_insertion $master $corner]
-            lassign [spread [dict get $middles [list $clock $corner register]]] count earliest mean
-            set inside [expr {$pin_time + $insertion}]
-            list 1 [format "%.1f ps (pin %.1f ps and insertion %.1f ps by its view), %+.1f ps from the mean of the top's %d registers" \
-              $inside $pin_time $insertion [expr {$inside - $mean}] $count]
+      foreach copy {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+        check "slice clock offset $corner $copy" {
+          if {![dict exists $offset_limits $corner]} {
+            error "the slice clock offset has no limit at corner $corner"
           }
+          set limit [dict get $offset_limits $corner]
+          if {![dict exists $macro_pins $copy/clk [list gru_slice clk] $corner]} {
+            error "$copy/clk has no clk arrival at corner $corner"
+          }
+          set pin_time [dict get $macro_pins $copy/clk [list gru_slice clk] $corner]
+          set insertion [view_insertion gru_slice $corner]
+          lassign [spread [dict get $middles [list clk $corner register]]] count earliest mean
+          set inside [expr {$pin_time + $insertion}]
+          set offset [expr {$inside - $mean}]
+          list [expr {abs($offset) <= $limit}] [format "%+.1f ps from the mean of the top's %d registers (limit %.1f ps either way), registers at %.1f ps (pin %.1f ps and insertion %.1f ps by its view)" \
+            $offset $count $limit $inside $pin_time $insertion]
         }
       }
     }

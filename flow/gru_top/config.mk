@@ -52,6 +52,10 @@ export POST_PDN_TCL = flow/gru_top/pin_place.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/gru_top/preplace.tcl
 export POST_GLOBAL_PLACE_TCL = flow/gru_top/post_global_place.tcl
 export SCAN_CHAINS = clk 32 8 pclk 40 1
+# Each slice chain continues through a tail of spine flip-flops to the top's
+# scan_out port, so that all 40 clk chains come out at one length
+export SCAN_SLICE_CHAINS = u_slice_sw 0 u_slice_nw 8 u_slice_se 16 u_slice_ne 24
+export SCAN_TAILS_TCL = flow/gru_top/scan_tails.tcl
 export PLACE_DENSITY = 0.60
 export OR_SEED = 7
 
@@ -66,6 +70,11 @@ export HOLD_SLACK_MARGIN = 10
 # Clock the return ports' skid registers this much (ps) ahead of the spine's
 # mean (post_cts.tcl)
 export RETURN_CLOCK_LEAD = 20
+# The slice branch is balanced on the placement estimate to this offset (ps)
+# of the slices' registers from the spine's at each corner. Routed, the
+# slices read later: T17's routed top read 22 ps (SS) and 19 ps (FF) later
+# than T13's tree stage, over and above the change of slice insertion.
+export SLICE_CLOCK_AIM = slow -22 fast -19
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl
@@ -147,7 +156,13 @@ export ECO_UNROUTE_PINS = beat_count[4]$$_SDFF_PP0_/SE
 export PRE_FINAL_REPORT_TCL = flow/gru_top/pre_final_report.tcl
 
 # Stage hooks
-# The flow's rules name only the previous stage's results, so the tree and
-# filler stages are redone when one of their hooks changes too
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/scripts/scan_restitch.tcl
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+# The flow's rules name only the previous stage's results and a few hooks, so
+# each stage is also redone when one of its other hooks changes
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: constraints/gru_top_func.sdc
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_stitch.tcl $(SCAN_TAILS_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/scripts/scan_restitch.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -102,8 +102,9 @@ proc slice_pin_arrival {corner} {
 }
 
 # Return, for each corner, how much later the slice port registers see the
-# clock than the spine's registers: slice pin arrival plus the slice's own
-# mean register arrival from its view, less the spine registers' mean
+# clock than the spine's registers, less the aim of SLICE_CLOCK_AIM: slice pin
+# arrival plus the slice's own mean register arrival from its view, less the
+# spine registers' mean
 proc lags {} {
     estimate_parasitics -placement
     set lags {}
@@ -113,8 +114,10 @@ proc lags {} {
         close $channel
         set spine [mean_clock_arrival clk $corner]
         set slices [expr {[slice_pin_arrival $corner] + $insertion}]
-        utl::info FLW 971 [format "%s: spine registers at %.1f ps, slice registers at %.1f ps." $corner $spine $slices]
-        dict set lags $corner [expr {$slices - $spine}]
+        set aim [dict get $::env(SLICE_CLOCK_AIM) $corner]
+        utl::info FLW 971 [format "%s: spine registers at %.1f ps, slice registers at %.1f ps, aim %+.1f ps." \
+            $corner $spine $slices $aim]
+        dict set lags $corner [expr {$slices - $spine - $aim}]
     }
     return $lags
 }
@@ -238,31 +241,52 @@ proc return_lags {} {
     return $lags
 }
 
+# Take back the delay buffer ahead of loads, whose input net is before
+proc take_back_delay {loads before} {
+    set after [[lindex $loads 0] getNet]
+    set buffer [[$after getFirstOutput] getInst]
+    foreach load $loads {
+        $load disconnect
+        $load connect $before
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $after
+}
+
 # Delay whichever side is early, one buffer at a time, while that brings the
-# worse corner closer
+# worse corner closer. A buffer that brings it no closer is taken back: run
+# T13 kept one that moved the slices from 7.8 ps early to 14.4 ps late at SS.
 proc balance_slices {} {
     set lags [lags]
     set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
     set count 0
     while {$count < 16} {
         if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
-            set ::spine_net [buffer_ahead $::spine_loads $::spine_net clkbuf_spine_delay_$::delays $::spine_location]
+            set loads $::spine_loads
+            set before $::spine_net
+            set ::spine_net [buffer_ahead $loads $before clkbuf_spine_delay_$::delays $::spine_location]
+            set side spine
         } else {
-            set ::slice_net [buffer_ahead [list $::trunk_input] $::slice_net clkbuf_slice_delay_$::delays $::middle]
+            set loads [list $::trunk_input]
+            set before $::slice_net
+            set ::slice_net [buffer_ahead $loads $before clkbuf_slice_delay_$::delays $::middle]
+            set side slice
         }
         incr ::delays
-        incr count
         set next_lags [lags]
         set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
         if {$next_worst >= $worst} {
-            utl::info FLW 973 "The last delay buffer brought the corners no closer; it stays."
-            set lags $next_lags
+            take_back_delay $loads $before
+            set ::${side}_net $before
+            utl::info FLW 973 "The last delay buffer brought the corners no closer; it was taken back."
+            set lags [lags]
             break
         }
+        incr count
         set lags $next_lags
         set worst $next_worst
     }
-    utl::info FLW 974 [format "%d delay buffers; slice registers later than the spine's by %.1f ps at slow and %.1f ps at fast." \
+    utl::info FLW 974 [format "%d delay buffers; slice registers later than the aim by %.1f ps at slow and %.1f ps at fast." \
         $count [dict get $lags slow] [dict get $lags fast]]
 }
 set ::spine_loads $spine_loads

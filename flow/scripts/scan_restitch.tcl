@@ -11,18 +11,18 @@
 
 set ::restitch_block [ord::get_db_block]
 
-# Return the scan flip-flops of chain index from its scan_in port to its end.
-# Buffers may stand between a flip-flop and the next scan input, or a port.
-# Also returns the net that feeds each flip-flop's scan input, the pin or port
-# that the last flip-flop's output reaches first on the way to scan_out, and
-# that output's net.
-proc restitch_chain {index} {
+# Return the scan flip-flops of chain index from its scan_in port, or from the
+# net start where given, to its end. Buffers may stand between a flip-flop and
+# the next scan input, or a port. Also returns the net that feeds each
+# flip-flop's scan input, the pin or port that the last flip-flop's output
+# reaches first on the way to scan_out, and that output's net.
+proc restitch_chain {index {start ""}} {
     set in_port [$::restitch_block findBTerm "scan_in\[$index\]"]
     set out_port [$::restitch_block findBTerm "scan_out\[$index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
         utl::error FLW 940 "Scan ports of chain $index not found."
     }
-    set net [$in_port getNet]
+    set net [expr {$start eq "" ? [$in_port getNet] : $start}]
     set flops {}
     set feeds [dict create]
     set visited [dict create]
@@ -169,73 +169,93 @@ proc restitch_functional_inputs {} {
     return $drivers
 }
 
+# List the chains with the net each starts from: a slice chain's tail starts
+# at the slice's scan_out pin, every other chain at its scan_in port
+set restitch_starts {}
+if {[info exists ::env(SCAN_SLICE_CHAINS)]} {
+    foreach {name first} $::env(SCAN_SLICE_CHAINS) {
+        set slice [$::restitch_block findInst $name]
+        if {$slice eq "NULL"} {
+            utl::error FLW 939 "Slice instance $name not found."
+        }
+        foreach iterm [$slice getITerms] {
+            if {[regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> pin]} {
+                lappend restitch_starts [expr {$first + $pin}] [$iterm getNet]
+            }
+        }
+    }
+}
+foreach {clock first count} $::env(SCAN_CHAINS) {
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lappend restitch_starts $index ""
+    }
+}
+
 set restitch_functional_before [restitch_functional_inputs]
 set restitch_hops_before 0
 set restitch_hops_after 0
 set restitch_swept 0
-foreach {clock first count} $::env(SCAN_CHAINS) {
-    for {set index $first} {$index < $first + $count} {incr index} {
-        lassign [restitch_chain $index] flops feeds last_net end
-        # The net that each flip-flop's output feeds the next scan input with
-        set outputs [dict create]
-        foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
-            dict set outputs [$flop getName] [dict get $feeds [$successor getName]]
-        }
-        dict set outputs [[lindex $flops end] getName] $last_net
-        set start_net [dict get $feeds [[lindex $flops 0] getName]]
-        # Mean position of each leaf net's registers along the chain
-        set sum [dict create]
-        set members [dict create]
-        set position 0
-        set previous_leaf ""
-        foreach flop $flops {
-            set leaf [[[$flop findITerm CLK] getNet] getName]
-            dict incr sum $leaf $position
-            dict lappend members $leaf $flop
-            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
-                incr restitch_hops_before
-            }
-            set previous_leaf $leaf
-            incr position
-        }
-        set keys {}
-        dict for {leaf total} $sum {
-            lappend keys [list [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
-        }
-        set ordered {}
-        foreach key [lsort -real -index 0 $keys] {
-            lappend ordered {*}[dict get $members [lindex $key 1]]
-        }
-        # No chain ends on a synchronizer's first stage
-        if {[string match *stage_first* [[lindex $ordered end] getName]] && [llength $ordered] > 1} {
-            set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
-        }
-        if {[llength $ordered] != [llength $flops]} {
-            utl::error FLW 945 "Scan chain $index lost flip-flops in reordering."
-        }
-        # Reconnect the scan inputs in the new order, then the chain's end
-        set net $start_net
-        set previous_leaf ""
-        foreach flop $ordered {
-            set si [$flop findITerm SI]
-            $si disconnect
-            $si connect $net
-            set net [dict get $outputs [$flop getName]]
-            set leaf [[[$flop findITerm CLK] getNet] getName]
-            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
-                incr restitch_hops_after
-            }
-            set previous_leaf $leaf
-        }
-        set last_output [[[lindex $ordered end] findITerm QN] getNet]
-        set end_net [$end getNet]
-        if {$last_output ne $last_net} {
-            $end disconnect
-            $end connect $last_output
-        }
-        incr restitch_swept [restitch_sweep [list {*}[dict values $outputs] $end_net]]
-        utl::info FLW 946 "Scan chain $index: [llength $ordered] flip-flops on [dict size $members] leaf nets."
+foreach {index start} $restitch_starts {
+    lassign [restitch_chain $index $start] flops feeds last_net end
+    # The net that each flip-flop's output feeds the next scan input with
+    set outputs [dict create]
+    foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
+        dict set outputs [$flop getName] [dict get $feeds [$successor getName]]
     }
+    dict set outputs [[lindex $flops end] getName] $last_net
+    set start_net [dict get $feeds [[lindex $flops 0] getName]]
+    # Mean position of each leaf net's registers along the chain
+    set sum [dict create]
+    set members [dict create]
+    set position 0
+    set previous_leaf ""
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        dict incr sum $leaf $position
+        dict lappend members $leaf $flop
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr restitch_hops_before
+        }
+        set previous_leaf $leaf
+        incr position
+    }
+    set keys {}
+    dict for {leaf total} $sum {
+        lappend keys [list [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
+    }
+    set ordered {}
+    foreach key [lsort -real -index 0 $keys] {
+        lappend ordered {*}[dict get $members [lindex $key 1]]
+    }
+    # No chain ends on a synchronizer's first stage
+    if {[string match *stage_first* [[lindex $ordered end] getName]] && [llength $ordered] > 1} {
+        set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+    }
+    if {[llength $ordered] != [llength $flops]} {
+        utl::error FLW 945 "Scan chain $index lost flip-flops in reordering."
+    }
+    # Reconnect the scan inputs in the new order, then the chain's end
+    set net $start_net
+    set previous_leaf ""
+    foreach flop $ordered {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [dict get $outputs [$flop getName]]
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr restitch_hops_after
+        }
+        set previous_leaf $leaf
+    }
+    set last_output [[[lindex $ordered end] findITerm QN] getNet]
+    set end_net [$end getNet]
+    if {$last_output ne $last_net} {
+        $end disconnect
+        $end connect $last_output
+    }
+    incr restitch_swept [restitch_sweep [list {*}[dict values $outputs] $end_net]]
+    utl::info FLW 946 "Scan chain $index: [llength $ordered] flip-flops on [dict size $members] leaf nets."
 }
 utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after; $restitch_swept unloaded buffers removed."
 

@@ -125,6 +125,12 @@ foreach inst [$::block getInsts] {
     dict lappend flops $clock [list $inst $x $y]
 }
 
+# At the top, continue each slice chain through spine flip-flops first, which
+# takes them out of the spine's own chains
+if {[info exists ::env(SCAN_TAILS_TCL)]} {
+    source $::env(SCAN_TAILS_TCL)
+}
+
 # Order each clock's flops along a serpentine of horizontal strips, and cut it
 # into equal chains
 set strip_height [ord::microns_to_dbu 5.4]
@@ -167,6 +173,11 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
             incr buffered [buffer_scan_port [$::block findBTerm $name]]
         }
+    }
+}
+if {[info exists ::scan_tail_chains]} {
+    foreach index $::scan_tail_chains {
+        incr buffered [buffer_scan_port [$::block findBTerm "scan_out\[$index\]"]]
     }
 }
 utl::info FLW 935 "Buffered $buffered scan ports."
