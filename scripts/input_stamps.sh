@@ -15,17 +15,17 @@ record=build/input_stamps.txt
 case "${1:-}" in
 record)
     mkdir -p build
-    git ls-files -z | xargs -0 git hash-object > "$record.hashes"
-    git ls-files | paste -d ' ' "$record.hashes" - | while read -r blob path; do
+    git ls-files -z | xargs -0 git hash-object > "$record.$$.hashes"
+    git ls-files | paste -d ' ' "$record.$$.hashes" - | while read -r blob path; do
         first=$(stat -c %Y "$path")
         if [ -f "$record" ]; then
             noted=$(awk -v blob="$blob" -v path="$path" '$1 == blob && $3 == path { print $2; exit }' "$record")
             [ -n "$noted" ] && first=$noted
         fi
         echo "$blob $first $path"
-    done > "$record.new"
-    rm "$record.hashes"
-    mv "$record.new" "$record"
+    done > "$record.$$.new"
+    rm "$record.$$.hashes"
+    mv "$record.$$.new" "$record"
     echo "input_stamps: recorded $(wc -l < "$record") files"
     ;;
 restore)

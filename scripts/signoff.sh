@@ -8,11 +8,11 @@ mkdir -p "$steps"
 rm -f "$steps"/*.status
 
 # Thread counts are fixed, since a stage repeats exactly only at the same
-# count. The slice's sign-off and checks (4 jobs) run beside the top's build
-# (10 threads), and the top's sign-off (8 jobs) beside its own checks.
+# count. The slice's sign-off and checks (3 jobs) run beside the top's build
+# (12 threads), and the top's sign-off (8 jobs) beside its own checks.
 slice_threads=8
-top_threads=10
-slice_jobs=4
+top_threads=12
+slice_jobs=3
 top_jobs=8
 
 # Run one step, logging to build/signoff_steps/NAME.log, and note its result
@@ -33,6 +33,7 @@ step() {
     local end
     end=$(date +%s)
     echo "$result" > "$steps/$name.status"
+    scripts/input_stamps.sh record > /dev/null
     echo "$name,$(date -d @"$start" +%FT%T),$(date -d @"$end" +%FT%T),$((end - start)),$result" >> "$steps/times.csv"
     echo "signoff: $name $result $(date +%T) after $((end - start)) s"
     if [ "$result" != passed ]; then
@@ -58,7 +59,7 @@ signoff_level() {
 }
 
 # Date back the inputs that a stopped run had already built from, then note
-# the inputs of this run
+# the inputs of this run, again after each step
 scripts/input_stamps.sh restore
 scripts/input_stamps.sh record
 echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')" | tee "$steps/commit.txt"
