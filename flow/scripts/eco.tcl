@@ -534,13 +534,19 @@ proc eco_pin_net {pin_name} {
         }
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 1421 "The pin $pin_name has no net."
+        return ""
     }
     return [[$iterm getNet] getName]
 }
+# A pin that this layout does not have is named in the log and passed over,
+# since the setting was made for the layout of an earlier run
 if {[info exists ::env(ECO_UNROUTE_PINS)]} {
     foreach pin_name $::env(ECO_UNROUTE_PINS) {
         set net_name [eco_pin_net $pin_name]
+        if {$net_name eq ""} {
+            utl::warn FLW 1421 "The pin $pin_name has no net in this layout; nothing is routed again for it."
+            continue
+        }
         utl::info FLW 1425 "The net $net_name of $pin_name is routed again."
         dict set ::eco_touched $net_name 1
     }
