@@ -495,6 +495,9 @@ proc trace_chain {index {start ""}} {
   return [list $chain "loops"]
 }
 
+# A chain ends on no synchronizer's first stage, which must feed nothing but
+# its second stage in mode func.
+
 # At the top, chain n of a slice's scan pin p runs from scan_in[n] to the
 # slice's scan_in[p], through the slice, and on from its scan_out[p] through
 # a tail of spine flip-flops to scan_out[n]
@@ -553,6 +556,9 @@ check "scan chains" {
   set lengths {}
   foreach {index start} $starts {
     lassign [trace_chain $index $start] chain problem
+    if {$problem eq "" && [llength $chain] && [string match *stage_first* [[lindex $chain end] getName]]} {
+      set problem "ends on a synchronizer's first stage, [[lindex $chain end] getName]"
+    }
     if {$problem eq "" && [llength $chain]} {
       incr complete
     } else {

@@ -75,6 +75,9 @@ export RETURN_CLOCK_LEAD = 20
 # slices read later: T17's routed top read 22 ps (SS) and 19 ps (FF) later
 # than T13's tree stage, over and above the change of slice insertion.
 export SLICE_CLOCK_AIM = slow -22 fast -19
+# The balance weighs each corner's distance from the aim against the slice
+# clock offset limit of the specification (ps)
+export SLICE_CLOCK_LIMIT = slow 20 fast 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl

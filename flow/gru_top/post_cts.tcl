@@ -253,48 +253,109 @@ proc take_back_delay {loads before} {
     odb::dbNet_destroy $after
 }
 
+# Return how far the lags are from the aim, as a share of the slice clock
+# offset limit at the worse corner
+proc lag_score {lags} {
+    set score 0.0
+    dict for {corner lag} $lags {
+        set score [expr {max($score, abs($lag) / [dict get $::env(SLICE_CLOCK_LIMIT) $corner])}]
+    }
+    return $score
+}
+
+# Add a delay buffer on one side at the root: ahead of the slice trunk's chain,
+# or ahead of everything else on the root net (the spine's tree and, once
+# built, the return branch, which so keeps its lead). Return what undo_delay
+# needs to take it back.
+proc add_delay {side} {
+    if {$side eq "slice"} {
+        set loads [list $::slice_top]
+        set location $::middle
+    } else {
+        set loads {}
+        foreach iterm [$::root_net getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne $::slice_top} {
+                lappend loads $iterm
+            }
+        }
+        set location $::spine_location
+    }
+    set output [buffer_ahead $loads $::root_net clkbuf_${side}_delay_$::delays $location]
+    incr ::delays
+    if {$side eq "slice"} {
+        set ::slice_top [[[$output getFirstOutput] getInst] findITerm A]
+    }
+    return [list $side $loads]
+}
+
+proc undo_delay {record} {
+    lassign $record side loads
+    take_back_delay $loads $::root_net
+    if {$side eq "slice"} {
+        set ::slice_top [lindex $loads 0]
+    }
+}
+
 # Delay whichever side is early, one buffer at a time, while that brings the
-# worse corner closer. A buffer that brings it no closer is taken back: run
-# T13 kept one that moved the slices from 7.8 ps early to 14.4 ps late at SS.
+# worse corner closer to the aim, weighed against each corner's limit. A
+# buffer that brings it no closer is taken back: run T13 kept one that moved
+# the slices from 7.8 ps early to 14.4 ps late at SS. Both sides' buffers
+# move SS and FF in about the same ratio, so single buffers can stop short of
+# the best mix. Pairs then trim it: a slice and a spine buffer together move
+# the slices about 7 ps later at SS, and one slice with two spine buffers
+# about 8 ps earlier.
 proc balance_slices {} {
     set lags [lags]
-    set worst [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
+    set score [lag_score $lags]
     set count 0
     while {$count < 16} {
-        if {[tcl::mathop::+ {*}[dict values $lags]] > 0} {
-            set loads $::spine_loads
-            set before $::spine_net
-            set ::spine_net [buffer_ahead $loads $before clkbuf_spine_delay_$::delays $::spine_location]
-            set side spine
-        } else {
-            set loads [list $::trunk_input]
-            set before $::slice_net
-            set ::slice_net [buffer_ahead $loads $before clkbuf_slice_delay_$::delays $::middle]
-            set side slice
-        }
-        incr ::delays
+        set late [expr {[dict get $lags slow] / [dict get $::env(SLICE_CLOCK_LIMIT) slow] + \
+            [dict get $lags fast] / [dict get $::env(SLICE_CLOCK_LIMIT) fast] > 0}]
+        set record [add_delay [expr {$late ? "spine" : "slice"}]]
         set next_lags [lags]
-        set next_worst [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
-        if {$next_worst >= $worst} {
-            take_back_delay $loads $before
-            set ::${side}_net $before
+        set next_score [lag_score $next_lags]
+        if {$next_score >= $score} {
+            undo_delay $record
             utl::info FLW 973 "The last delay buffer brought the corners no closer; it was taken back."
-            set lags [lags]
             break
         }
         incr count
         set lags $next_lags
-        set worst $next_worst
+        set score $next_score
     }
+    for {set trim 0} {$trim < 3} {incr trim} {
+        set late [expr {[dict get $lags slow] / [dict get $::env(SLICE_CLOCK_LIMIT) slow] + \
+            [dict get $lags fast] / [dict get $::env(SLICE_CLOCK_LIMIT) fast] > 0}]
+        set sides [expr {$late ? {spine spine slice} : {slice spine}}]
+        set records {}
+        foreach side $sides {
+            lappend records [add_delay $side]
+        }
+        set next_lags [lags]
+        set next_score [lag_score $next_lags]
+        if {$next_score >= $score} {
+            foreach record [lreverse $records] {
+                undo_delay $record
+            }
+            utl::info FLW 981 "The pair of delay buffers ([join $sides {, }]) brought the corners no closer; it was taken back."
+            break
+        }
+        incr count [llength $sides]
+        set lags $next_lags
+        set score $next_score
+    }
+    set lags [lags]
     utl::info FLW 974 [format "%d delay buffers; slice registers later than the aim by %.1f ps at slow and %.1f ps at fast." \
         $count [dict get $lags slow] [dict get $lags fast]]
+    if {[lag_score $lags] > 0.5} {
+        utl::warn FLW 982 [format "The slices' balance is %.1f ps and %.1f ps from the aim, over half the slice clock offset limit." \
+            [dict get $lags slow] [dict get $lags fast]]
+    }
 }
-set ::spine_loads $spine_loads
+set ::root_net $root_net
 set ::spine_location $spine_location
 set ::middle $middle
-set ::spine_net $root_net
-set ::slice_net $root_net
-set ::trunk_input [$trunk findITerm A]
+set ::slice_top [$trunk findITerm A]
 set ::delays 0
 balance_slices
 
@@ -325,8 +386,12 @@ utl::info FLW 978 [format "%d delay buffers; return skid registers later than th
     $return_delays [dict get $lags slow] [dict get $lags fast]]
 
 # Balance the slices again, against a mean that now holds the skid registers
-# where they stay
+# where they stay. A spine buffer now also delays the return branch, which
+# keeps its lead on the spine.
 balance_slices
+set lags [return_lags]
+utl::info FLW 983 [format "Return skid registers later than the target by %.1f ps at slow and %.1f ps at fast after the balance." \
+    [dict get $lags slow] [dict get $lags fast]]
 detailed_placement
 
 # Move each register that the tree builder left more than 40 um from its leaf

@@ -36,6 +36,9 @@ foreach index $chain_ends {
     $pin disconnect
     $pin connect $net
   }
+  if {[string match *stage_first* [$previous getName]]} {
+    utl::error FLW 1302 "Scan chain $index ends on two synchronizer first stages, [$previous getName] and [$last getName]."
+  }
   utl::info FLW 1301 "Scan chain $index now ends at [$previous getName], after [$last getName]."
 }
 

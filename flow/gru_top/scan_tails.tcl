@@ -64,11 +64,29 @@ foreach tail $tails {
     dict lappend halves $half [list $slice $pin $index $size $x $y $side]
 }
 
+# Return whether a flip-flop is clocked through a return port's clock gate.
+# The tree stage feeds those gates from a branch of their own, about 20 ps
+# ahead of the spine's tree, so each hop between the two in a chain needs hold
+# buffers: with them in the south tails, trial run tt1 took 2,073 hold buffers
+# on those 16 tails against 456 on the 16 north ones.
+proc return_branch_register {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [string match {u_return_xbar.g_port*_gate.u_icg} [[$driver getInst] getName]]
+}
+
 # Take each half's tail flip-flops from the band of spine rows nearest its
-# slices' scan pins, cut the band into one strip a tail in the order of the
-# pins (east and west alternating), and order each strip so that it ends on the spine's west side, nearest
-# the scan ports. An east slice's tail runs west along its strip; a west
-# slice's runs east along the strip's lower part and back along its upper part.
+# slices' scan pins, registers behind the return gates left out, and cut the
+# band into one strip a tail in the order of the pins (east and west
+# alternating). Each tail ends at its strip's west end, nearest the scan
+# ports: an east slice's tail runs west along its strip, and a west slice's
+# runs east along the strip's lower part and back along its upper part.
 set taken [dict create]
 set ::scan_tail_chains {}
 dict for {half half_tails} $halves {
@@ -83,6 +101,9 @@ dict for {half half_tails} $halves {
     foreach flop $spine_flops {
         lassign $flop inst x y
         if {($y > $middle_y) != ($half eq "north")} {
+            continue
+        }
+        if {[return_branch_register $inst]} {
             continue
         }
         lappend candidates [list [expr {abs($y - $pin_y)}] $inst $x $y]
