@@ -67,14 +67,17 @@ for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_clock -max 625 $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 625 $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$apb_clock -max 5000 [get_ports {scan_in[40]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[40]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[40]}]
+set_input_delay {*}$core_clock 0 $core_scan_inputs
+set_output_delay {*}$core_clock 0 $core_scan_outputs
+set_input_delay {*}$apb_clock 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$apb_clock 0 [get_ports {scan_out[40]}]
+# With scan_en at 0 every scan flip-flop takes D, so a value at scan_in is never captured.
+# The SDFH cells also carry an SI setup arc with no condition, which case analysis leaves
+# timed, so setup from the scan inputs is cut here and timed in mode shift. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+# The scan outputs are read only while shifting, so their setup is likewise timed in mode
+# shift alone. Hold stays checked.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 # The reset pins are asynchronous, so each is bounded to one period of its own clock, on its way to the synchronizers and to the gates after the handshake registers (ret*_ready and wb_valid on rst_n, apb_ready on presetn).

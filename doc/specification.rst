@@ -519,6 +519,17 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``gru_clock_gate``, with the 
 on ``scan_en``, so every gated register shifts. In ``test_mode`` the reset synchronizers are
 bypassed, so the reset pins control reset directly.
 
+In mode ``func`` the scan ports carry no data. With ``scan_en`` at 0 every scan flip-flop takes
+its functional input, so a value at ``scan_in`` is never captured, and ``scan_out`` is read only
+while shifting. The ``SDFH`` cells also carry an SI setup arc with no condition, so case
+analysis on ``scan_en`` would leave these paths timed against the 1.25 ns clock. The ``func``
+constraints therefore cut setup from every ``scan_in`` and to every ``scan_out`` port, and keep
+the ports' delays so that hold is still checked. Setup at the scan ports is checked in mode
+``shift``. You can confirm on the final netlists that ``scan_in`` has no effect in mode ``func``
+with ``make scan-func-check``. It runs the unit twice from the same random state and stimulus,
+with ``scan_in`` held at 0 and at random, and fails unless every flip-flop, SRAM word and output
+agree in every cycle.
+
 Verification
 ------------
 

@@ -11,7 +11,7 @@ SCAN_SEED ?= 1
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(FLOW_HOME)/platforms/asap7 \
 	--simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED)
 
-.PHONY: scan-check-slice scan-check-top
+.PHONY: scan-check-slice scan-check-top scan-func-check
 
 scan-check-slice:
 	$(SCAN_SHIFT) --level slice --slice-netlist $(SCAN_SLICE_NETLIST) --work $(SCAN_WORK)/gru_slice
@@ -20,3 +20,17 @@ scan-check-slice:
 scan-check-top:
 	$(SCAN_SHIFT) --level top --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) \
 		--work $(SCAN_WORK)/gru_top
+
+# Mode func on the same netlists: scan_in held at 0 and at random must leave
+# every flip-flop, SRAM word and output alike. SCAN_FUNC_ENABLE = 1 runs it with
+# scan_en at 1, which must fail.
+SCAN_FUNC_ENABLE ?= 0
+
+# The slices clear their macros for 512 cycles after the reset, so beats reach
+# them only in the last few hundred cycles
+SCAN_FUNC_CYCLES ?= 1000
+
+scan-func-check:
+	$(PYTHON) scripts/scan_func.py --platform $(FLOW_HOME)/platforms/asap7 --simulator $(SCAN_SIMULATOR) \
+		--seed $(SCAN_SEED) --cycles $(SCAN_FUNC_CYCLES) --scan-en $(SCAN_FUNC_ENABLE) \
+		--top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --work $(SCAN_WORK)/func

@@ -19,6 +19,7 @@ PCLK_CHAIN = 40
 EXTRA_CYCLES = 128
 VT_LIBRARIES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 SIMULATION_TIMEOUT = 3 * 3600
+TOOL = "scan_shift"
 
 
 class CheckError(Exception):
@@ -26,7 +27,7 @@ class CheckError(Exception):
 
 
 def progress(text):
-    print(f"scan_shift: {text}", flush=True)
+    print(f"{TOOL}: {text}", flush=True)
 
 
 # Liberty expressions
@@ -729,35 +730,40 @@ def run_command(command, log_path, timeout, echo):
     return lines
 
 
-def simulate(arguments, sources, stimulus, cycles):
-    bench = f"scan_shift_{arguments.level}_tb"
+# Compile a bench from tb/scan or the work folder, and return the command that runs it
+def build_bench(arguments, sources, bench, timeout, jobs=4, cflags=()):
     include = os.path.join(ROOT, "tb", "scan")
     work = arguments.work
-    plusargs = [f"+stimulus={stimulus}", f"+cycles={cycles}"]
-
-    # Build and run the bench
     if arguments.simulator == "verilator":
         if shutil.which("verilator") is None:
             raise CheckError("verilator not found")
         build = os.path.join(work, "verilator")
         shutil.rmtree(build, ignore_errors=True)
-        run_command(["verilator", "--binary", "-j", "4", "--timescale", "1ns/1ps",
+        run_command(["verilator", "--binary", "-j", str(jobs), "--timescale", "1ns/1ps",
                      "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
-                     "-I" + include, "--top-module", bench, "-Mdir", build] + sources,
-                    os.path.join(work, "compile.log"), SIMULATION_TIMEOUT,
+                     "-I" + include, "--top-module", bench, "-Mdir", build]
+                    + [word for flag in cflags for word in ("-CFLAGS", flag)] + sources,
+                    os.path.join(work, "compile.log"), timeout,
                     lambda line: line.startswith(("%", "- V")))
-        command = [os.path.join(build, f"V{bench}"), "+verilator+rand+reset+2",
-                   f"+verilator+seed+{arguments.seed}"] + plusargs
-    else:
-        for tool in ("iverilog", "vvp"):
-            if shutil.which(tool) is None:
-                raise CheckError(f"{tool} not found")
-        image = os.path.join(work, f"{bench}.vvp")
-        run_command(["iverilog", "-g2012", "-I", include, "-o", image, "-s", bench] + sources,
-                    os.path.join(work, "compile.log"), SIMULATION_TIMEOUT, lambda line: True)
-        command = ["vvp", "-n", image] + plusargs
-    lines = run_command(command, os.path.join(work, "simulation.log"), SIMULATION_TIMEOUT,
-                        lambda line: not line.startswith("out "))
+        return [os.path.join(build, f"V{bench}"), "+verilator+rand+reset+2",
+                f"+verilator+seed+{arguments.seed}"]
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise CheckError(f"{tool} not found")
+    image = os.path.join(work, f"{bench}.vvp")
+    run_command(["iverilog", "-g2012", "-I", include, "-o", image, "-s", bench] + sources,
+                os.path.join(work, "compile.log"), timeout, lambda line: True)
+    return ["vvp", "-n", image]
+
+
+def simulate(arguments, sources, stimulus, cycles):
+    bench = f"scan_shift_{arguments.level}_tb"
+    plusargs = [f"+stimulus={stimulus}", f"+cycles={cycles}"]
+
+    # Build and run the bench
+    command = build_bench(arguments, sources, bench, SIMULATION_TIMEOUT)
+    lines = run_command(command + plusargs, os.path.join(arguments.work, "simulation.log"),
+                        SIMULATION_TIMEOUT, lambda line: not line.startswith("out "))
 
     # Collect scan_out before each rising edge
     observed = {}
@@ -850,16 +856,8 @@ def main():
     return 0 if failed == 0 and not problems and passed == chain_count else 1
 
 
-def check(arguments):
-    level = arguments.level
-    os.makedirs(arguments.work, exist_ok=True)
-
-    # Read the netlists
-    netlists = [("gru_slice", arguments.slice_netlist)]
-    if level == "top":
-        if not arguments.top_netlist:
-            raise CheckError("the top level needs --top-netlist")
-        netlists.append(("gru_top", arguments.top_netlist))
+# Read the netlists and write a model of every cell that they use
+def read_design(arguments, netlists):
     modules = {}
     for name, path in netlists:
         if not os.path.isfile(path):
@@ -904,6 +902,20 @@ def check(arguments):
             handle.write(f"module {name} ();\nendmodule\n")
     if stubs:
         progress(f"cells without pins, left empty: {', '.join(stubs)}")
+    return modules, cells, model_path, project_models, model_blocks
+
+
+def check(arguments):
+    level = arguments.level
+    os.makedirs(arguments.work, exist_ok=True)
+
+    # Read the netlists
+    netlists = [("gru_slice", arguments.slice_netlist)]
+    if level == "top":
+        if not arguments.top_netlist:
+            raise CheckError("the top level needs --top-netlist")
+        netlists.append(("gru_top", arguments.top_netlist))
+    modules, cells, model_path, project_models, model_blocks = read_design(arguments, netlists)
 
     # Trace the chains, slice first
     progress("tracing the slice chains")

@@ -28,12 +28,9 @@ module = "gru_drain_engine"
 text = ["default: begin"]
 reason = "the state register is reset to START and every transition names one of the six states, so the two spare codes of its three bits are never entered"
 
-# Scan ports in mode func, where scan_en holds them idle: half the period outside
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+# The scan ports have no budget in mode func. With scan_en at 0 a value at scan_in is never
+# captured and scan_out is read only while shifting, so the func SDC cuts their setup and keeps
+# their hold check. Mode shift times them against the entry below.
 
 # Mode shift: no port is given less outside delay than the tightest budget of mode func
 [[timing.port]]

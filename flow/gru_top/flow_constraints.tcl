@@ -25,3 +25,10 @@ set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 # constraints, so the flow leaves its paths untimed.
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# Time setup at the scan ports again. Mode func cuts it because scan_en holds
+# the ports idle there, but the flow must still meet the shift paths, and
+# write_timing_model drops the setup arcs of a port behind a false path, which
+# the top's views need for shifting at the chip level.
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -setup -to [get_ports scan_out*]
