@@ -335,3 +335,97 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        driver afterwards. On T12's placed database that check names ``load_slew13766/A``
        among 7 pins with the old script and passes with the new one.
      - sign-off ``equiv`` on run T13
+   * - DR-33
+     - Flat timing failed in mode ``func`` at SS (-14.4 ps at ``scan_in[16]``, T17 with S14)
+       while ``signoff/pending`` stood empty, so the tree read as signed off with an own check
+       failing.
+     - medium
+     - Every failed own check stands in ``signoff/pending`` under its step name, with its figure.
+       ``make signoff`` weighs each failed step against that list and fails on a miss that is
+       not listed or a row whose step now passes.
+     - ``make signoff`` (``scripts/signoff.sh``)
+   * - DR-34
+     - The slices' registers clocked 36.9 to 46.6 ps (SS) and 30.8 to 37.2 ps (FF) after the
+       spine's mean in T17, since its tree was balanced against S10's views on the placement
+       estimate. The offset moved the flat timing reference by 30.2 ps and was the main cause of
+       the flat miss. No check held it to a limit.
+     - high
+     - The slice clock offset is derived in the specification (20 ps at SS, 15 ps at FF) and
+       ``make check-targets-top`` fails above it (it fails on T17 in all eight copies and
+       corners). ``make signoff`` builds the top's tree against the slice views of the same run,
+       and the tree aims early by the shift that routing adds.
+     - ``make check-targets-top`` in the ``make signoff`` run
+   * - DR-35
+     - The top gave its scan ports 625 ps in and out against ``clk`` in mode ``func``, where
+       ``scan_en`` holds them idle. The figure had no derivation, yet it was the top's binding
+       setup path (``scan_out[21]``, +5.7 ps) and flat timing's miss.
+     - medium
+     - Mode ``func`` cuts setup from every ``scan_in`` and to every ``scan_out``, with the reason
+       in the constraints, and keeps their hold check. On T17 with S14 the top's func setup
+       becomes +27.3 ps and flat timing passes. A gate-level run shows that ``scan_in`` changes no
+       register, SRAM word or output in ``func`` (it fails with ``scan_en`` at 1).
+     - ``make scan-func-check``, sign-off ``constrained`` and ``exceptions``, flat timing
+   * - DR-36
+     - The spine's eight ``clk`` chains held 1,245 flip-flops each and the slices' 465, so a
+       pattern shifted 2.7 times longer than it needed, and the east slices' chains ran across
+       the die to the west-edge ports.
+     - medium
+     - Each slice chain continues through a tail of 156 spine flip-flops, and the spine's own
+       chains hold the rest, so all 40 ``clk`` chains hold 620 or 621. The floorplan check holds
+       the longest chain within 1% of the mean (T17 fails at 1,245 against 620.9).
+     - floorplan check ``scan chain balance``, ``make scan-check-top``
+   * - DR-37
+     - Synthesis merged the four slices' reset stages into one flip-flop that drove all four
+       ``rst_n`` pins across the die, where the plan has one stage a slice.
+     - low
+     - Each stage is its own ``always_ff`` with the ``keep`` attribute, which stops the merge.
+       The trial synthesis (tt1) has four registers ``slice_rst_n[0]`` to ``[3]``.
+     - sign-off ``equiv`` and ``gatesim`` at the top
+   * - DR-38
+     - The ECO stage read its constraints before the extracted wires, so each port budget's
+       reference register was chosen on unwired clock nets. Its session read the top's port
+       paths about 12 ps better than sign-off (T17), and its swaps and buffers rested on that.
+     - medium
+     - The stage reads the constraints after the parasitics, so it picks the reference as
+       sign-off does.
+     - the ECO stage's log against sign-off in the ``make signoff`` run
+   * - DR-39
+     - The tree's balance steps the slices by whole delay buffers, which move SS and FF in about
+       the same ratio (1.65). In trial tt1 it could stop at +3.1 ps (SS) and +12.0 ps (FF) from
+       the aim, which with a 3 ps copy spread reaches the 15 ps FF limit.
+     - medium
+     - The balance weighs each corner against its limit, and the slice trunk buffer's drive is
+       then chosen from ten sizes for the best weighed balance. The stage warns when the result
+       is over half the limit from the aim.
+     - the tree stage's log (``FLW-0974``, ``FLW-0985``) and ``make check-targets-top``
+   * - DR-40
+     - A spine delay buffer added by the second balance left the return branch behind: in
+       trial tt1 the skid registers ended 60 ps (SS) and 38 ps (FF) ahead of the spine's mean
+       against a lead of 20 ps, which comes off the return ports' setup.
+     - medium
+     - Delay buffers for the whole spine now sit at the root ahead of the return branch too, and
+       the skid registers are moved to their lead by buffers ahead of either the return branch
+       or the spine's own tree.
+     - the tree stage's log (``FLW-0978``, ``FLW-0983``)
+   * - DR-41
+     - The south tails took registers behind the return gates along with spine-tree registers.
+       Each hop between the two branches needs hold buffers: trial tt1's tree stage put 2,073 on
+       the 16 south tails against 456 on the north ones, and 11,851 in all against T13's 9,203.
+     - medium
+     - The tails leave out registers behind the return gates.
+     - the tree stage's hold repair count in the ``make signoff`` run
+   * - DR-42
+     - The specification said that every tail ends on the spine's west side. After the tree
+       stage's restitch in tt1, 10 of the 32 tails end 18 to 53 um inside the spine, where their
+       strips hold no flip-flops near the west side.
+     - low
+     - The specification now says that a tail ends at its strip's west end. The hop from there
+       to the scan port is timed in mode ``shift``.
+     - sign-off ``slack`` in mode ``shift``
+   * - DR-43
+     - A chain that ends on two synchronizer first stages in a row would still end on one after
+       the swap, and no check looked at chain ends.
+     - low
+     - The stitch stops with ``FLW-1302`` in that case, and the floorplan check fails a chain
+       that ends on a first stage.
+     - floorplan check ``scan chains``

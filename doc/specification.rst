@@ -409,11 +409,12 @@ top ``clk`` pin                   a BUFx12 at the west end of the channel, becau
 top slice branch                  the four slice ``clk`` pins are taken off the net before the
                                   tree is built. A trunk buffer in the middle of the spine drives
                                   four matched wires, each to a BUFx12 beside one slice's pin.
-top spine registers               the flow's tree builder, behind a chain of BUFx12 delay
-                                  buffers that is lengthened until the spine registers' mean
-                                  arrival at SS equals the slice pin arrival plus the slice's
-                                  own mean register arrival (the ``.insertion`` file written
-                                  beside each slice view).
+top spine registers               the flow's tree builder. BUFx12 delay buffers at the root,
+                                  ahead of the spine's tree and the return branch or ahead of
+                                  the slice trunk, balance the slices' registers (the slice pin
+                                  arrival plus the ``.insertion`` figure of the slice view)
+                                  against the spine registers' mean, and the slice trunk
+                                  buffer's drive trims the balance.
 ================================= =============================================================
 
 The slice's mean register arrival is measured the way the port budgets count it, midway
@@ -451,8 +452,11 @@ the same at both corners, as a difference in wire delay would be, so the tree mu
 at the estimate. The tree stage's own balance figures were 14.4 ps (SS) and 10.1 ps (FF) on
 S10's views, and T17 reads 22 ps and 19 ps later than that once the 5.3 ps and 4.9 ps of
 larger S14 insertion are taken off. The stage therefore balances, in its own terms, to 22 ps
-early at SS and 19 ps early at FF (``SLICE_CLOCK_AIM``). It also takes back a delay buffer
-that brings the worse corner no closer to that aim, which T13 kept.
+early at SS and 19 ps early at FF (``SLICE_CLOCK_AIM``), with each corner weighed against its
+limit. It takes back a delay buffer that brings the worse corner no closer to that aim, which
+T13 kept. Both kinds of delay buffer move SS and FF in about the same ratio (1.65), so whole
+buffers can leave FF close to its limit (+12 ps in a trial). The slice trunk buffer's drive,
+chosen from ten sizes, trims what whole buffers cannot.
 
 In mode ``func`` a cycle of 1,250 ps leaves 1,215 ps after the 35 ps setup uncertainty. The
 return ports have 540 ps of input delay, which leaves about 675 ps from the pin to the skid
@@ -509,10 +513,12 @@ reaches the top's ``scan_out[8s+p]``, and the spine's own eight chains take the 
 621 each. Without the tails the spine chains held 1,245 each, 2.7 times the slice chains.
 
 The tails of the two slices of each half of the die come from the band of spine rows nearest
-their scan pins, one strip a tail, east and west slices alternating. Each tail ends on the
-spine's west side, nearest the west-edge scan ports: an east slice's tail runs west along its
-strip, and a west slice's runs east along the lower half of its strip and back along the upper
-half. The top reads each slice chain's length from the slice views (``gru_slice_scan.txt``).
+their scan pins, one strip a tail, east and west slices alternating. Registers behind the
+return gates are left out, because their clock branch runs ahead of the spine's tree and each
+hop between the two would need hold buffers. Each tail ends at its strip's west end, nearest
+the west-edge scan ports: an east slice's tail runs west along its strip, and a west slice's
+runs east along the lower half of its strip and back along the upper half. The tree stage
+then groups each chain's registers by clock leaf, which can move a tail's end. The top reads each slice chain's length from the slice views (``gru_slice_scan.txt``).
 The floorplan check holds the longest ``clk`` chain within 1% of the mean.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``gru_clock_gate``, with the gate's SE pin

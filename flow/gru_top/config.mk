@@ -78,6 +78,9 @@ export SLICE_CLOCK_AIM = slow -22 fast -19
 # The balance weighs each corner's distance from the aim against the slice
 # clock offset limit of the specification (ps)
 export SLICE_CLOCK_LIMIT = slow 20 fast 15
+# Drives tried for the slice trunk buffer, which trims the balance
+export SLICE_TRUNK_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+	BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/gru_top/pre_global_route.tcl

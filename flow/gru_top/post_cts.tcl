@@ -263,55 +263,75 @@ proc lag_score {lags} {
     return $score
 }
 
-# Add a delay buffer on one side at the root: ahead of the slice trunk's chain,
-# or ahead of everything else on the root net (the spine's tree and, once
-# built, the return branch, which so keeps its lead). Return what undo_delay
-# needs to take it back.
-proc add_delay {side} {
-    if {$side eq "slice"} {
-        set loads [list $::slice_top]
-        set location $::middle
-    } else {
-        set loads {}
-        foreach iterm [$::root_net getITerms] {
-            if {[$iterm isInputSignal] && $iterm ne $::slice_top} {
-                lappend loads $iterm
-            }
-        }
-        set location $::spine_location
+# Return whether the lags, weighed against the limits, are late on the whole
+proc lag_late {lags} {
+    set sum 0.0
+    dict for {corner lag} $lags {
+        set sum [expr {$sum + $lag / [dict get $::env(SLICE_CLOCK_LIMIT) $corner]}]
     }
-    set output [buffer_ahead $loads $::root_net clkbuf_${side}_delay_$::delays $location]
+    return [expr {$sum > 0}]
+}
+
+# Add one delay buffer, and return what undo_delay needs to take it back:
+#   slice   at the root, ahead of the slice trunk
+#   common  at the root, ahead of everything else on it: the spine's tree and
+#           the return branch, which so keeps its lead on the spine
+#   tree    ahead of the spine tree's own loads, not the return branch
+#   return  ahead of the return branch's head
+proc add_delay {side} {
+    switch $side {
+        slice {
+            set loads [list $::slice_top]
+            set before $::root_net
+            set location $::middle
+        }
+        common {
+            set loads {}
+            foreach iterm [$::root_net getITerms] {
+                if {[$iterm isInputSignal] && $iterm ne $::slice_top} {
+                    lappend loads $iterm
+                }
+            }
+            set before $::root_net
+            set location $::spine_location
+        }
+        tree {
+            set loads $::tree_loads
+            set before [[lindex $loads 0] getNet]
+            set location $::spine_location
+        }
+        return {
+            set loads [list $::head_input]
+            set before [$::head_input getNet]
+            set location $::head_location
+        }
+    }
+    set output [buffer_ahead $loads $before clkbuf_${side}_delay_$::delays $location]
     incr ::delays
     if {$side eq "slice"} {
         set ::slice_top [[[$output getFirstOutput] getInst] findITerm A]
     }
-    return [list $side $loads]
+    return [list $side $loads $before]
 }
 
 proc undo_delay {record} {
-    lassign $record side loads
-    take_back_delay $loads $::root_net
+    lassign $record side loads before
+    take_back_delay $loads $before
     if {$side eq "slice"} {
         set ::slice_top [lindex $loads 0]
     }
 }
 
-# Delay whichever side is early, one buffer at a time, while that brings the
-# worse corner closer to the aim, weighed against each corner's limit. A
-# buffer that brings it no closer is taken back: run T13 kept one that moved
-# the slices from 7.8 ps early to 14.4 ps late at SS. Both sides' buffers
-# move SS and FF in about the same ratio, so single buffers can stop short of
-# the best mix. Pairs then trim it: a slice and a spine buffer together move
-# the slices about 7 ps later at SS, and one slice with two spine buffers
-# about 8 ps earlier.
+# Delay whichever side is early, one buffer at a time at the root, while that
+# brings the worse corner closer to the aim, weighed against each corner's
+# limit. A buffer that brings it no closer is taken back: run T13 kept one
+# that moved the slices from 7.8 ps early to 14.4 ps late at SS.
 proc balance_slices {} {
     set lags [lags]
     set score [lag_score $lags]
     set count 0
     while {$count < 16} {
-        set late [expr {[dict get $lags slow] / [dict get $::env(SLICE_CLOCK_LIMIT) slow] + \
-            [dict get $lags fast] / [dict get $::env(SLICE_CLOCK_LIMIT) fast] > 0}]
-        set record [add_delay [expr {$late ? "spine" : "slice"}]]
+        set record [add_delay [expr {[lag_late $lags] ? "common" : "slice"}]]
         set next_lags [lags]
         set next_score [lag_score $next_lags]
         if {$next_score >= $score} {
@@ -323,72 +343,83 @@ proc balance_slices {} {
         set lags $next_lags
         set score $next_score
     }
-    for {set trim 0} {$trim < 3} {incr trim} {
-        set late [expr {[dict get $lags slow] / [dict get $::env(SLICE_CLOCK_LIMIT) slow] + \
-            [dict get $lags fast] / [dict get $::env(SLICE_CLOCK_LIMIT) fast] > 0}]
-        set sides [expr {$late ? {spine spine slice} : {slice spine}}]
-        set records {}
-        foreach side $sides {
-            lappend records [add_delay $side]
-        }
-        set next_lags [lags]
-        set next_score [lag_score $next_lags]
+    utl::info FLW 974 [format "%d delay buffers; slice registers later than the aim by %.1f ps at slow and %.1f ps at fast." \
+        $count [dict get $lags slow] [dict get $lags fast]]
+}
+
+# Move the skid registers to their lead, one buffer at a time while that
+# brings the worse corner closer: ahead of the return branch when they are
+# early, ahead of the spine's own tree when they are late
+proc balance_return {} {
+    set lags [return_lags]
+    set score [tcl::mathfunc::max {*}[lmap lag [dict values $lags] {expr {abs($lag)}}]]
+    set count 0
+    while {$count < 16} {
+        set late [expr {[tcl::mathop::+ {*}[dict values $lags]] > 0}]
+        set record [add_delay [expr {$late ? "tree" : "return"}]]
+        set next_lags [return_lags]
+        set next_score [tcl::mathfunc::max {*}[lmap lag [dict values $next_lags] {expr {abs($lag)}}]]
         if {$next_score >= $score} {
-            foreach record [lreverse $records] {
-                undo_delay $record
-            }
-            utl::info FLW 981 "The pair of delay buffers ([join $sides {, }]) brought the corners no closer; it was taken back."
+            undo_delay $record
             break
         }
-        incr count [llength $sides]
+        incr count
         set lags $next_lags
         set score $next_score
     }
-    set lags [lags]
-    utl::info FLW 974 [format "%d delay buffers; slice registers later than the aim by %.1f ps at slow and %.1f ps at fast." \
+    utl::info FLW 978 [format "%d delay buffers; return skid registers later than the target by %.1f ps at slow and %.1f ps at fast." \
         $count [dict get $lags slow] [dict get $lags fast]]
+}
+
+# Size the slice trunk buffer, which all four slice branches share, for the
+# best balance. A whole delay buffer moves the slices by 22 ps at SS and
+# 13 ps at FF, which leaves up to half that, and both kinds of delay buffer
+# move the two corners in the same ratio, so the trunk's drive trims what the
+# buffers cannot.
+proc trim_trunk {} {
+    set best_master [[$::trunk getMaster] getName]
+    set lags [lags]
+    set best_score [lag_score $lags]
+    foreach name $::env(SLICE_TRUNK_CELLS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            utl::error FLW 984 "No cell $name for the slice trunk."
+        }
+        $::trunk swapMaster $master
+        set next_lags [lags]
+        set next_score [lag_score $next_lags]
+        if {$next_score < $best_score} {
+            set best_master $name
+            set best_score $next_score
+            set lags $next_lags
+        }
+    }
+    $::trunk swapMaster [[ord::get_db] findMaster $best_master]
+    set lags [lags]
+    utl::info FLW 985 [format "Slice trunk %s; slice registers later than the aim by %.1f ps at slow and %.1f ps at fast." \
+        $best_master [dict get $lags slow] [dict get $lags fast]]
     if {[lag_score $lags] > 0.5} {
         utl::warn FLW 982 [format "The slices' balance is %.1f ps and %.1f ps from the aim, over half the slice clock offset limit." \
             [dict get $lags slow] [dict get $lags fast]]
     }
 }
+
+# Balance the slices, then move the skid registers to their lead, then
+# balance the slices again against a mean that now holds the skid registers
+# where they stay, and trim
 set ::root_net $root_net
 set ::spine_location $spine_location
 set ::middle $middle
+set ::trunk $trunk
 set ::slice_top [$trunk findITerm A]
+set ::tree_loads $spine_loads
+set ::head_input [$head findITerm A]
+set ::head_location $head_location
 set ::delays 0
 balance_slices
-
-# Delay the branch one buffer at a time while the skid registers stay ahead
-# of the target at both corners; take back the buffer that makes them late
-set head_input [$head findITerm A]
-set return_net $root_net
-set return_delays 0
-set lags [return_lags]
-while {$return_delays < 16 && [tcl::mathfunc::max {*}[dict values $lags]] < 0} {
-    set before $return_net
-    set return_net [buffer_ahead [list $head_input] $return_net clkbuf_return_delay_$return_delays $head_location]
-    set next_lags [return_lags]
-    if {[tcl::mathfunc::max {*}[dict values $next_lags]] > 0} {
-        set delay [[$return_net getFirstOutput] getInst]
-        $head_input disconnect
-        $head_input connect $before
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $return_net
-        set return_net $before
-        set lags [return_lags]
-        break
-    }
-    incr return_delays
-    set lags $next_lags
-}
-utl::info FLW 978 [format "%d delay buffers; return skid registers later than the target by %.1f ps at slow and %.1f ps at fast." \
-    $return_delays [dict get $lags slow] [dict get $lags fast]]
-
-# Balance the slices again, against a mean that now holds the skid registers
-# where they stay. A spine buffer now also delays the return branch, which
-# keeps its lead on the spine.
+balance_return
 balance_slices
+trim_trunk
 set lags [return_lags]
 utl::info FLW 983 [format "Return skid registers later than the target by %.1f ps at slow and %.1f ps at fast after the balance." \
     [dict get $lags slow] [dict get $lags fast]]
