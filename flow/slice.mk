@@ -46,13 +46,14 @@ slice-final: slice-route
 # view comes from the constraints without the driving cell, which the timing
 # model would count into every arc.
 # The views are written again only when the layout or their script changes,
-# since the top's stages are redone whenever the slice views change.
+# since the top's stages are redone whenever the slice views change. The
+# flow merges the GDS again on every call, so the rule follows the database.
 SLICE_VIEW_CORNERS = slow fast typical
 
 slice-views: slice-final
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/gru_slice.gds
 
-$(SLICE_VIEWS)/gru_slice.gds: $(SLICE_RESULTS)/6_final.gds $(SLICE_ROOT)/flow/scripts/write_views.tcl \
+$(SLICE_VIEWS)/gru_slice.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_ROOT)/flow/scripts/write_views.tcl \
 		$(SLICE_ROOT)/flow/scripts/scan_lengths.tcl $(SLICE_ROOT)/constraints/gru_slice_func.sdc
 	mkdir -p $(SLICE_VIEWS)
 	for corner in $(SLICE_VIEW_CORNERS); do \
