@@ -65,7 +65,8 @@
       "+test=apb",
       "+test=dense",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -167,6 +167,7 @@ module gru_top_tb;
     bit error_flags [4];
     longint first_accept [4];
     longint reset_rise_cycle;
+    longint ports_open_cycle;
 
     // Counter history for snapshot checks
     int history_beats [4][1024];
@@ -478,6 +479,15 @@ module gru_top_tb;
             history_drops[i][cycle % 1024] = drops[i];
         end
         history_words[cycle % 1024] = words_total;
+    end
+
+    // Note the first cycle with ret0_ready after a core reset
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ports_open_cycle <= -1;
+        end else if (ports_open_cycle < 0 && ret_ready[0]) begin
+            ports_open_cycle <= cycle;
+        end
     end
 
     // Check every written-back word
@@ -1716,6 +1726,29 @@ module gru_top_tb;
             repeat (64) @(posedge clk);
             $display("cycle %0d: core reset %0d cycles after the drain write, no drain after it", cycle, 3 * step);
         end
+
+        // Core reset in each clk cycle after a DRAIN written right behind CLEAR_ERRORS, so that the
+        // reset meets the DRAIN still held in pclk after a completed command handshake. The DRAIN
+        // is discarded and DRAIN_BUSY clears.
+        for (int step = 0; step < 12; step++) begin
+            @(posedge pclk);
+            expect_write(ADDR_CONTROL, 32'h2, 0);
+            drain_words = 0;
+            for (int s = 0; s < 4; s++) begin
+                next_word[s] = 0;
+            end
+            drain_state = DRAIN_POSSIBLE;
+            expect_write(ADDR_CONTROL, 32'h1, 0);
+            drain_state = DRAIN_RUNNING;
+            repeat (step) @(posedge clk);
+            core_reset(1'b0);
+            #(RESET_NS);
+            core_reset(1'b1);
+            wait_core_ready();
+            repeat (64) @(posedge clk);
+            $display("cycle %0d: core reset %0d cycles after a drain written behind a clear, no drain after it", cycle,
+                     step);
+        end
         drain_and_check("after core resets in the crossing");
 
         // APB reset falling in each pclk cycle around a drain write
@@ -1785,6 +1818,70 @@ module gru_top_tb;
         drain_and_check("after APB resets in the crossing");
     endtask
 
+    // Resets with the synchronizers bypassed. The same core reset and APB reset run with test_mode
+    // at 0 and at 1, without traffic. With the pins acting directly, the return ports open and the
+    // first access after presetn completes exactly two cycles sooner, the two synchronizer stages.
+    task automatic run_test_mode();
+        longint core_open [2];
+        longint apb_done [2];
+        logic [31:0] rdata;
+        bit slverr;
+        bit aborted;
+        longint rise;
+
+        value_style = VALUES_INTEGER;
+        wb_ready_percent = 100;
+        reset_both();
+        wait_core_ready();
+
+        for (int mode = 0; mode < 2; mode++) begin
+            // Switch while both pins and their synchronized copies are high
+            @(posedge clk);
+            #(clk_drive_ns);
+            test_mode = 1'(mode);
+            $display("cycle %0d: test_mode %0d, core reset alone", cycle, mode);
+
+            // Time the return ports from the core reset's release
+            core_reset(1'b0);
+            #(RESET_NS);
+            core_reset(1'b1);
+            rise = reset_rise_cycle;
+            wait (ports_open_cycle >= 0 || cycle > rise + 2000);
+            core_open[mode] = ports_open_cycle - rise;
+            if (ports_open_cycle < 0) begin
+                fail($sformatf("test_mode %0d: ret0_ready still 0 2000 cycles after rst_n rose", mode));
+            end
+            wait_core_ready();
+
+            // Time an ID read started in the first cycle after presetn rises
+            $display("cycle %0d: test_mode %0d, APB reset alone", cycle, mode);
+            apb_reset(1'b0);
+            #(RESET_NS);
+            apb_reset(1'b1);
+            rise = pcycle;
+            apb_access(1'b0, ADDR_ID, 32'd0, rdata, slverr, aborted);
+            apb_done[mode] = pcycle - rise;
+            if (aborted || slverr || rdata != ID_VALUE) begin
+                fail($sformatf("test_mode %0d: ID read after an APB reset gave %08x slverr %0b", mode, rdata, slverr));
+            end
+            expect_read(ADDR_STATUS, 32'h2, 0);
+            $display("cycle %0d: test_mode %0d, ret0_ready %0d cycles after rst_n rose, first access done %0d pclk cycles after presetn rose",
+                     cycle, mode, core_open[mode], apb_done[mode]);
+        end
+
+        if (core_open[0] - core_open[1] != 2) begin
+            fail($sformatf("ret0_ready opened %0d cycles after rst_n with test_mode 0 and %0d with test_mode 1, expected 2 sooner",
+                           core_open[0], core_open[1]));
+        end
+        if (apb_done[0] - apb_done[1] != 2) begin
+            fail($sformatf("the first access after presetn took %0d pclk cycles with test_mode 0 and %0d with test_mode 1, expected 2 fewer",
+                           apb_done[0], apb_done[1]));
+        end
+        @(posedge clk);
+        #(clk_drive_ns);
+        test_mode = 1'b0;
+    endtask
+
     // Forget a drain that never ran, its words stay in the model
     function automatic void clear_drained_words();
         for (int s = 0; s < 4; s++) begin
@@ -1845,6 +1942,7 @@ module gru_top_tb;
         hot_rows = 0;
         illegal_slices = 4'b0000;
         reset_rise_cycle = -100000;
+        ports_open_cycle = -1;
         window_start = -1;
         window_end = -1;
         window_products = 0;
@@ -1901,6 +1999,7 @@ module gru_top_tb;
             "dense": run_dense();
             "resets": run_resets();
             "crossing": run_crossing();
+            "test_mode": run_test_mode();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -85,7 +85,7 @@ Closed:
   layout is now S14's: S12's route, synthesized from that source in S11, with the ECO stage), the top at b8147d4 (the assertion
   of DR-30; synthesis gives T13's netlist but for the source line numbers in its attributes).
   Both benches pass every run, and coverage (slice 100% of lines and branches, top 100% of
-  lines and 98.7% of branches) and mutants run in CI.
+  lines and 99.6% of branches) and mutants run in CI.
 - The scan restitch rewires only the scan path (DR-32). It stops if any other pin changed its
   driver, a check that names the T12 fault on T12's placement. T13's and T17's final netlists pass sign-off's `equiv` and `rtl` checks, and the workload bench runs on it, so `power` and `ir` pass too.
 - Sign-off at both levels (S14, T17): SIGNOFF PASS on the locked limits, with no pending
@@ -164,12 +164,12 @@ Open:
 - The top's mutant check passes with 27 of 30 mutants caught (18 of 20 control), after two
   bench checks were added (the drain's round-robin order, and the counters during core
   resets). Five survive. Three cannot change a top port: a one-row beat's split of 5 in
-  place of 4 (`rtl/gru_slice.sv`), the skid head's load while empty
-  (`rtl/gru_return_xbar.sv`) and a beat ready during a drain, which the spine never offers
-  (the slice bench catches that one). Bit 29 of a drop counter needs 2^29 drops. The fifth
-  brings the first snapshot after an APB reset one `pclk` cycle early, which the
-  specification leaves free. Each was compared with the design port by port on every edge
-  in scratch runs.
+  place of 4 (`rtl/gru_beat_input.sv`), the skid head's load while empty
+  (`rtl/gru_return_xbar.sv`) and a beat ready during a drain (`rtl/gru_slice.sv`), which
+  the spine never offers (the slice bench catches that one). Bit 29 of a drop counter needs
+  2^29 drops. The fifth brings the first snapshot after a reset of either domain one `pclk`
+  cycle early, which the specification leaves free. Each was compared with the design port
+  by port on every edge in scratch runs.
 - The synthesis merges the four slices' reset registers into one flip-flop that drives all
   four `rst_n` pins, where the plan has one stage for each slice.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
@@ -181,8 +181,18 @@ Open:
   cross the die: the output delays of `scan_out[21]` and `scan_out[22]` from `u_slice_se`
   are the top's worst setup paths (+5.7 ps in T17 after two repeaters went to LVT; -29.4 ps
   in T16).
-- Three top branches are not covered: the command hold waiting on a busy crossing, the drain
-  engine waiting on a busy pipeline at the top, and `test_mode` in the reset synchronizer.
+- One top branch is not covered, and no port stimulus reaches it: the drain engine waiting on
+  a busy pipeline after its last word (`rtl/gru_drain_engine.sv` line 96). The bank is busy
+  with the last word until six cycles after its read request, and the engine reaches its
+  last state two cycles after it sends that word, so the branch needs the word sent four
+  cycles after its request, in the first cycle that it can be. At the top a drain credit
+  that a slice spends comes back five cycles later at the earliest, and the slice requests a
+  word at most every two cycles with at most four outstanding, so the last word leaves at
+  least five cycles after its request (at least 14 in scratch runs of the bench). The slice
+  bench, which returns credits at once, covers the branch. No exclusion is listed, because
+  line 86 has the same text and would be left out with it. The command hold waiting on a
+  busy crossing is covered by `+test=crossing`, and `test_mode` in the reset synchronizer by
+  `+test=test_mode`.
 
 ## Using the repository
 
