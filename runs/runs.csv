@@ -33,3 +33,6 @@ S13,gru_slice,55de0be (ECO stage on S12's routed database),"GDS and sign-off (SI
 S14,gru_slice,614a135 (ECO stage on S12's routed database),"GDS and sign-off, SIGNOFF PASS",+19.9 (sign-off func SS),0,+7.9 (sign-off FF),0,clean,4527,runs/s13_s14_t17_eco_buffers.rst
 T17,gru_top,55de0be (ECO stage on T13's routed database; S14's slice),"GDS and sign-off, SIGNOFF PASS",+5.7 (sign-off func SS),0,+1.7 (sign-off FF),0,"0 (router), sign-off DRC clean",6830,runs/s13_s14_t17_eco_buffers.rst
 T18,gru_top,b9af09e (ECO stage on T13's routed database; S14's views),"GDS; sign-off stopped after slack and electrical passed (flat timing -20.9 ps at scan_in[31])",met (sign-off),,met (sign-off),0,"0 (router), sign-off DRC not run",,runs/s13_s14_t17_eco_buffers.rst
+T19,gru_top,1560732 (scratch; S14's views),"clock tree (trial)",,,,,,,runs/s15_t21_clean_rebuild.rst
+T20,gru_top,3d57a91 tree stage on 15b3445's placement (scratch; S14's views),"clock tree (trial)",,,,,,,runs/s15_t21_clean_rebuild.rst
+S15,gru_slice,3d57a91 (make signoff; flow stages from 2703e8a with the hooks of 3d57a91),"GDS and sign-off, SIGNOFF PASS",+19.5 (sign-off func SS),0,+6.1 (sign-off FF),0,clean,4524,runs/s15_t21_clean_rebuild.rst

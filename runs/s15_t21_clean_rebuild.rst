@@ -1,0 +1,221 @@
+S15 and T21: both levels rebuilt from an empty build folder by make signoff
+==========================================================================
+
+S14 and T17 both read SIGNOFF PASS, but neither could be rebuilt by make: S14 was the ECO
+stage of 614a135 on S12's route, and T17 the ECO stage of 55de0be on T13's route. Flat timing
+across both levels also missed, at -14.4 ps on ``scan_in[16]`` in mode ``func`` at SS. This
+record covers the fixes that went into one rebuild from an empty ``build/`` folder, the two
+trial runs of the top (T19 and T20) on which the fixes were judged at placement and at the
+tree stage, and the rebuild itself: S15 (slice) and T21 (top), both made by ``make signoff``.
+
+Fixes
+-----
+
+The findings, each with its fix, its figure before and, where a run has measured it, after.
+The rows DR-33 to DR-43 of ``doc/design_review.rst`` hold the same findings with their
+covering checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - finding
+     - fix
+     - before
+     - after
+   * - own check misses not listed
+     - ``scripts/signoff.sh`` weighs each failed step against ``signoff/pending`` (project rows
+       keyed by step name) and fails on an unlisted miss or a stale row
+     - ``signoff/pending`` empty while flat timing failed
+     - rows ``targets_top`` and ``floorplan_top`` for T17; ``flat_timing`` removed once the
+       new constraints passed on T17 with S14
+   * - slice clock offset (DR-9) unmet
+     - limit of 20 ps (SS) and 15 ps (FF) derived in the specification and checked by
+       ``make check-targets-top``; the tree aims 22 ps (SS) and 19 ps (FF) early, weighs
+       each corner against its limit, keeps the return gates' lead and trims with the slice
+       trunk's drive
+     - T17: +36.9 to +46.6 ps (SS), +30.8 to +37.2 ps (FF), the check fails in all eight
+       copies and corners
+     - tree stage of T20: -8.1 ps (SS) and +2.3 ps (FF) from the aim; T21 see below
+   * - scan port budget of mode ``func``
+     - setup cut from every ``scan_in`` and to every ``scan_out`` in ``func``, hold kept;
+       ``make scan-func-check``
+     - T17: setup +5.7 ps at ``scan_out[21]``; flat -14.4 ps at ``scan_in[16]``
+     - T17 with the new constraints: setup +27.3 ps (a crossbar register path), flat timing
+       passes (func slow +19.9 ps); ``scan-func-check`` passes, and fails with ``scan_en``
+       at 1
+   * - unbalanced scan chains
+     - a tail of 156 spine flip-flops on each slice chain
+     - longest ``clk`` chain 1,245 flip-flops (T17), slice chains 465
+     - 620 to 621 in every ``clk`` chain (placement of T19 and T20)
+   * - merged slice reset stages
+     - one ``always_ff`` with ``keep`` a slice
+     - one flip-flop drove all four ``rst_n`` pins
+     - four (``slice_rst_n[0]`` to ``[3]`` in T19's synthesis)
+   * - ECO stage reads ports about 12 ps better than sign-off
+     - constraints read after the extracted wires
+     - T17: ``scan_out[22]`` read 12 ps better in the stage than at sign-off
+     - see T21 below
+
+Trial T19: tails and the first tree change (scratch folder tt1)
+----------------------------------------------------------------
+
+T19 took commit 1560732's top from synthesis through the tree stage on S14's views, 6 threads.
+The stitch made the chains as planned:
+
+::
+
+    [INFO FLW-0953] 9958 spine flip-flops on clk and 14880 in the slice chains: 621.0 a chain over 40 chains.
+    [INFO FLW-0958] 4966 spine flip-flops left for 8 chains of their own.
+    [INFO FLW-0933] Scan chain 32 on clk: 620 flip-flops.
+
+and the floorplan check passed with the new chain checks:
+
+::
+
+    PASS scan chains: 41 of 41 chains to scan_out[i], 10310 of 10310 scan flip-flops on them
+    PASS scan chain balance: 40 clk chains of 620 to 621 flip-flops, mean 621.0; longest at most 1% over the mean
+
+On T17 the same check fails (``40 clk chains of 465 to 1245 flip-flops, mean 620.9``, and
+chain 0 is empty, since T17's slice chains end at their slice's pin).
+
+The tree stage showed three faults, which a review of the change (rows DR-39 to DR-41) traced:
+
+- The second balance kept a spine delay buffer that the return branch did not see, so the
+  return gates' skid registers ended 60 ps (SS) and 38 ps (FF) ahead of the spine's mean
+  against a lead of 20 ps.
+- The south tails mixed skid registers with spine-tree registers, and the hold repair put
+  11,851 buffers in all (T13: 9,203), 2,073 of them on the 16 south tails against 456 on the
+  north ones. Leaf hops in the chains rose from 1,326 to 2,562.
+- Whole delay buffers move SS and FF in about the same ratio, so the balance could stop with
+  FF near its limit.
+
+Trial T20: the tree stage as built (scratch folder tt2)
+-------------------------------------------------------
+
+T20 took commit 15b3445's placement (tails without the return gates' registers) and the tree
+stage of commit 3d57a91 (whole-spine delays at the root, the return branch moved to its lead
+by its own or the spine tree's buffers, the trunk trim), 6 threads:
+
+::
+
+    [INFO FLW-0974] 7 delay buffers; slice registers later than the aim by 3.6 ps at slow and 12.4 ps at fast.
+    [INFO FLW-0978] 1 delay buffers; return skid registers later than the target by 1.8 ps at slow and 7.1 ps at fast.
+    [INFO FLW-0974] 0 delay buffers; slice registers later than the aim by -11.3 ps at slow and 3.4 ps at fast.
+    [INFO FLW-0985] Slice trunk BUFx2_ASAP7_75t_L; slice registers later than the aim by -8.1 ps at slow and 2.3 ps at fast.
+    [INFO FLW-0947] Scan hops between leaf nets: 7940 before reordering, 2102 after; 51 unloaded buffers removed.
+    [INFO RSZ-0032] Inserted 9007 hold buffers.
+
+The hold repair is back to T13's count (9,007 against 9,203). T20 was not routed.
+
+S15: the slice
+--------------
+
+``make slice-views SLICE_THREADS=8`` started on an empty ``build/`` at commit 2703e8a and
+built the slice from RTL to its views. Three of the slice's hooks changed in later commits
+(``scan_stitch.tcl`` and ``scan_restitch.tcl`` for the top's tails, without effect on the
+slice, and ``eco.tcl``), each before the stage that reads it began, so every stage ran the
+content of commit 3d57a91. ``make signoff`` at that commit then found every slice stage up to
+date (it merged the GDS again and wrote the views again, 8.6 min; the rule
+of commit b72058b keeps the views from following the GDS). The stages repeated S12's route
+exactly (router violations 12,457, 1,985, 1,561, 42, 1, 1, 0 by round) and then ran the ECO
+stage of the new ``eco.tcl``:
+
+::
+
+    [INFO FLW-1402] 3 cells swapped from R to L on max paths in 1 rounds.
+    [INFO FLW-1402] 72 cells swapped from L to R on min paths in 2 rounds.
+    [INFO FLW-1403] After the swaps, worst max slack -19.1 ps at u_dense_stage/out_data[3]$_DFF_P_/SE.
+    [INFO FLW-1403] After the swaps, worst min slack -0.0 ps at u_dense_stage/out_data[33]$_DFF_P_/D.
+    [INFO FLW-1412] 25 hold buffers inserted in 2 rounds.
+    [INFO DRT-0199]   Number of violations = 245.    (round 0)
+    [INFO DRT-0199]   Number of violations = 0.      (round 3)
+    [INFO FLW-1417] After the buffers, worst max slack -19.3 ps at u_dense_stage/out_data[3]$_DFF_P_/SE.
+    [INFO FLW-1417] After the buffers, worst min slack 6.4 ps at u_dense_stage/out_data[32]$_DFF_P_/D.
+
+With the reference register now chosen on the extracted wires, the stage reads hold about
+6 ps closer to sign-off's figure than S14's stage did (S14: -6.3 ps after the swaps, 72
+buffers). The setup figure at ``out_data[3]/SE`` is a path from the free ``scan_en`` of the
+flow's constraints, which sign-off holds constant in both modes.
+
+Wall time of each slice stage (8 threads):
+
+=================================== ==========
+stage                               time
+=================================== ==========
+synthesis                           3 min 16 s
+floorplan, macros, taps, grid       2 min 35 s
+global placement and IO             5 min 32 s
+resize and detailed placement       3 min 43 s
+clock tree                          6 min 24 s
+global route                        10 min 12 s
+detailed route                      1 h 7 min 6 s
+ECO stage and its route             34 min 48 s
+fill, merge and report              3 min 54 s
+views                               8 min 35 s
+=================================== ==========
+
+RTL to views took 2 h 20 min (22:16 to 00:36, with the first views).
+
+Sign-off (``make signoff`` step ``signoff_slice``: ``signoff run signoff/gru_slice.toml -j 3
+--record``, beside the top's build, 37 min 48 s) reads SIGNOFF PASS:
+
+::
+
+    PASS  slack        36 of 36 items passed, 629 s
+    PASS  electrical   13 of 13 items passed, 628 s
+    PASS  lvs          7 of 7 items passed, 181 s
+    PASS  drc          3 of 3 items passed, 2150 s
+    PASS  mutants      2 of 2 items passed, 2261 s
+    SIGNOFF PASS gru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================== =================== ===================
+figure                         S14                 S15
+============================== =================== ===================
+setup slack, func SS           +19.9 ps            +19.5 ps
+hold slack, FF                 +7.9 ps             +6.1 ps
+cell area                      4,527.2 um2         4,523.8 um2
+power at TT                    28.58 mW            28.58 mW
+IR drop                        0.60%               0.60%
+port register skew             53.2 ps             52.9 ps
+ECO hold buffers               72                  25
+============================== =================== ===================
+
+The slice's own checks in the same run pass: the floorplan check (4 s), the scan shift through
+all 8 chains of 465 flip-flops (43 s) and the targets (SLVT 22.7%, 68 s).
+
+T21: the top
+------------
+
+``make signoff`` built the top on 12 threads, from synthesis on the views of S15. Its
+synthesis keeps the four reset stages, and the stitch made the tails as in T20. The tree
+stage (21 min 54 s):
+
+::
+
+    [INFO FLW-0974] 8 delay buffers; slice registers later than the aim by -14.5 ps at slow and 1.6 ps at fast.
+    [INFO FLW-0978] 2 delay buffers; return skid registers later than the target by -8.5 ps at slow and 0.9 ps at fast.
+    [INFO FLW-0974] 2 delay buffers; slice registers later than the aim by -0.2 ps at slow and 10.3 ps at fast.
+    [INFO FLW-0985] Slice trunk BUFx12f_ASAP7_75t_L; slice registers later than the aim by -6.8 ps at slow and 6.4 ps at fast.
+    [INFO FLW-0947] Scan hops between leaf nets: 8047 before reordering, 2099 after; 55 unloaded buffers removed.
+    [INFO RSZ-0032] Inserted 8589 hold buffers.
+
+The global route stage then stopped the run (01:53, after 15 min 33 s):
+
+::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    ...
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The first route had ended without overflow. The incremental route after the timing repair
+(12 cells resized, 3 hold buffers) left 20 gcells over by one or two tracks, nearly all in
+the column at x 106 um beside the four placement rows under the south-west slice, where the
+placement had put 644 port and hold buffers outside the spine. An incremental route that ends
+congested leaves no routes behind, so the estimate after it fails even with congestion
+allowed. The stage's hook now routes the whole design again when that happens (commit
+0b55b99), and ``make signoff`` was started again at that commit (02:03). It found every slice
+stage and the top's stages up to the tree up to date and went on from the global route.
+
