@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: all test ci model-test bench bench-slice bench-top slice-early check-floorplan-slice \
-	top-place-ci check-floorplan-top top-early-ci check-floorplan-slice-final \
+	top-synth-ci check-floorplan-top top-early-ci check-floorplan-slice-final \
 	check-floorplan-top-final handoff signoff picture clean
 
 all: test
@@ -45,32 +45,24 @@ check-floorplan-slice: slice-gpl
 	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/scripts/check_floorplan.tcl \
 		CHECK_ODB=$(SLICE_ROOT)/$(SLICE_GPL_ODB) RUN_LOG_NAME_STEM=check_floorplan
 
-# The top through detailed placement on trial views of the globally placed
-# slice, which carry its ports and an unbuffered clock, enough for the
-# floorplan and early checks. Views of the slice floorplan alone stopped the
-# top's global placement with RSZ-2008. The channel keep-out binds only once
-# cells are legalized, so the check reads the detailed placement.
-TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+# The top synthesized on trial views of the globally placed slice, which
+# carry its ports and an unbuffered clock, and its early sign-off on that
+# netlist. CI places the slice, the main partition; the top's placement and
+# its floorplan check run in make signoff.
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-# Its global placement is not routability driven, which took seven minutes in
-# the full flow. It stays timing driven, because that step also takes out the
-# synthesis buffers between the tie cells and the scan outputs, which the
-# scan stitching expects. The stages skip their metric reports, as the slice's
-# do in CI: the checks make their own, and in run T11 the detailed placement
-# stage took 6 minutes 56 seconds, of which its metric report took the last
-# 6 minutes 21.
-top-place-ci:
+top-synth-ci:
 	$(MAKE) slice-views-trial SLICE_TRIAL_SOURCE=3_3_place_gp
-	$(MAKE) top-place TOP_THREADS=8 TOP_FLOW_OPTIONS="GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1"
+	$(MAKE) top-synth TOP_THREADS=4
 
 check-floorplan-top:
-	CHECK_ODB=$(TOP_PLACED_ODB) $(TOP_FLOW) run \
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(TOP_FLOW) run \
 		RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 top-early-ci:
-	$(SIGNOFF) run signoff/gru_top.toml --early $(TOP_PLACED_ODB) -j 2 --out build/signoff/gru_top.early
+	$(SIGNOFF) run signoff/gru_top.toml --early $(TOP_SYNTH_NETLIST) -j 2 --out build/signoff/gru_top.early
 
-# Everything that CI runs, in two lanes side by side
+# Everything that CI runs, in three lanes side by side
 ci:
 	bash scripts/ci.sh
 

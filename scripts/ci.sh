@@ -19,14 +19,20 @@ step() {
     return 1
 }
 
-# Function lane: model, benches with mutants and coverage, four-state and latency checks
-function_lane() {
+# Bench lanes: the slice bench with mutants and coverage and the four-state
+# and latency checks beside the model tests and the top bench, three jobs each
+slice_bench_lane() {
     local status=0
-    step model make model-test || status=1
-    step bench_slice make bench-slice || status=1
-    step bench_top make bench-top || status=1
+    step bench_slice make bench-slice SIGNOFF_JOBS=3 || status=1
     step xcheck make xcheck || status=1
     step latency make latency-check || status=1
+    return $status
+}
+
+top_bench_lane() {
+    local status=0
+    step model make model-test || status=1
+    step bench_top make bench-top SIGNOFF_JOBS=3 || status=1
     return $status
 }
 
@@ -38,11 +44,11 @@ slice_lane() {
     return $status
 }
 
-# Top lane: the top through detailed placement on trial views of the placed slice
+# Top lane: the top synthesized on trial views of the placed slice, and its
+# early sign-off on that netlist
 top_lane() {
     local status=0
-    step top_place make top-place-ci || return 1
-    step check_floorplan_top make check-floorplan-top || status=1
+    step top_synth make top-synth-ci || return 1
     step top_early make top-early-ci || status=1
     return $status
 }
@@ -50,7 +56,7 @@ top_lane() {
 # Flow lane: the slice through global placement, then both levels side by side
 flow_lane() {
     local status=0
-    # Place on eight threads, since the function lane takes four and the rest wait
+    # Place on eight threads, since the bench lanes take three jobs each
     step slice_gpl_check make slice-gpl-check SLICE_THREADS=8 || return 1
     slice_lane > build/ci/slice_lane.out 2>&1 &
     local slice_pid=$!
@@ -64,22 +70,26 @@ flow_lane() {
 }
 
 # Run the lanes side by side
-function_lane > build/ci/function_lane.out 2>&1 &
-function_pid=$!
+slice_bench_lane > build/ci/slice_bench_lane.out 2>&1 &
+slice_bench_pid=$!
+top_bench_lane > build/ci/top_bench_lane.out 2>&1 &
+top_bench_pid=$!
 flow_lane > build/ci/flow_lane.out 2>&1 &
 flow_pid=$!
 
-wait $function_pid
-function_status=$?
-cat build/ci/function_lane.out
-wait $flow_pid
-flow_status=$?
+status=0
+wait $slice_bench_pid || status=1
+cat build/ci/slice_bench_lane.out
+wait $top_bench_pid || status=1
+cat build/ci/top_bench_lane.out
+wait $flow_pid || status=1
 cat build/ci/flow_lane.out
 
 # Count the steps
-passed=$(cat build/ci/function_lane.out build/ci/flow_lane.out | grep -c "^ci: .* passed ")
-failed=$(cat build/ci/function_lane.out build/ci/flow_lane.out | grep -c "^ci: .* FAILED ")
-if [ "$function_status" -ne 0 ] || [ "$flow_status" -ne 0 ]; then
+outputs="build/ci/slice_bench_lane.out build/ci/top_bench_lane.out build/ci/flow_lane.out"
+passed=$(cat $outputs | grep -c "^ci: .* passed ")
+failed=$(cat $outputs | grep -c "^ci: .* FAILED ")
+if [ "$status" -ne 0 ]; then
     [ "$failed" -gt 0 ] || failed=1
 fi
 echo "ci: $passed passed, $failed failed"

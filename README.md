@@ -70,7 +70,7 @@ Icarus Verilog 13 and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, both benches with mutants and coverage, the four-state and latency checks, the slice through global placement and the top through detailed placement on trial slice views, with the floorplan checks and `signoff run --early` |
+| `make ci` | the test command of CI: model tests, both benches with mutants and coverage, the four-state and latency checks, the slice through global placement with its floorplan and scan check and `signoff run --early`, and the top synthesized on trial slice views with `signoff run --early` on its netlist |
 | `make signoff` | both levels from RTL to GDS, `signoff run --record` on each, and every own check (scripts/signoff.sh); results and each step's wall time in build/signoff_steps |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make picture` | the layout pictures in doc/images |
