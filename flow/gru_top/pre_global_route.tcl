@@ -8,11 +8,6 @@ source $::env(TOP_SDC)
 # Let the flow's incremental routes finish with congestion as its first route
 # does (GLOBAL_ROUTE_ARGS), so that detailed routing takes the last overflows.
 # The route after power recovery stopped the flow on 67 congested gcells.
-# An incremental route that ends congested leaves no routes behind, and the
-# parasitic estimate after it stops the flow (EST-0005): run T21's route after
-# the timing repair ended with 20 gcells over by one or two tracks, along the
-# four placement rows under the south-west slice. The whole design is then
-# routed again as the first route was, congestion allowed.
 if {[info commands ::global_route_checked] eq ""} {
     rename ::global_route ::global_route_checked
     proc ::global_route {args} {
@@ -20,11 +15,28 @@ if {[info commands ::global_route_checked] eq ""} {
             lappend args -allow_congestion
         }
         ::global_route_checked {*}$args
-        if {"-end_incremental" in $args && ![grt::have_routes]} {
-            utl::warn FLW 990 "The incremental route left no routes; routing the whole design again."
-            ::global_route_checked {*}$::env(GLOBAL_ROUTE_ARGS) \
-                -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
+    }
+}
+
+# Where incremental routes have ended congested, the antenna step after power
+# recovery leaves the estimate without routes, and it stops the flow
+# (EST-0005): run T21's route after the timing repair ended with 20 gcells
+# over by one or two tracks, beside the four placement rows under the
+# south-west slice, and stopped so twice. The whole design is then routed
+# again as the first route was, congestion allowed, and estimated.
+if {[info commands ::estimate_parasitics_checked] eq ""} {
+    rename ::estimate_parasitics ::estimate_parasitics_checked
+    proc ::estimate_parasitics {args} {
+        if {"-global_routing" ni $args} {
+            return [::estimate_parasitics_checked {*}$args]
         }
+        if {![catch {::estimate_parasitics_checked {*}$args} message]} {
+            return
+        }
+        utl::warn FLW 990 "The parasitic estimate found no routes ($message); routing the whole design again."
+        ::global_route_checked {*}$::env(GLOBAL_ROUTE_ARGS) \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
+        ::estimate_parasitics_checked {*}$args
     }
 }
 
