@@ -81,8 +81,11 @@ resumes: build/input_stamps.txt notes each input's content with its date, a fres
 gets those dates back, and only stages behind a changed input run again. The slice took
 2 h 20 min from RTL to its views in S15.
 
-CI (`.ci/run`) passed in a clean clone of commit 822071b with an empty HOME in 28 min 15 s.
-The aim of 20 minutes is not met yet.
+CI (`.ci/run`) passed in a clean clone of commit 10e619a with an empty HOME ("ci: 10
+passed, 0 failed") in 25 min 39 s, at low priority beside the top's global route on 12
+threads and the slice's sign-off. It has not been timed on an idle machine, so the aim of
+20 minutes is not shown to be met. The slice's global placement (14 min 29 s of it under that
+load) and then the top's synthesis on trial views and its early sign-off set the time.
 
 The RTL is in rtl/, the slice port budget in constraints/gru_slice_func.sdc, the flow scripts
 in flow/, and the top-level GDS comes out at build/gru_top/results/asap7/gru_top/base/6_final.gds
