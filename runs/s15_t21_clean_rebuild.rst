@@ -215,7 +215,41 @@ The first route had ended without overflow. The incremental route after the timi
 the column at x 106 um beside the four placement rows under the south-west slice, where the
 placement had put 644 port and hold buffers outside the spine. An incremental route that ends
 congested leaves no routes behind, so the estimate after it fails even with congestion
-allowed. The stage's hook now routes the whole design again when that happens (commit
-0b55b99), and ``make signoff`` was started again at that commit (02:03). It found every slice
-stage and the top's stages up to the tree up to date and went on from the global route.
+allowed. A first change to the stage's hook (commit 0b55b99) routed the whole design again
+after an incremental route that left no routes; ``make signoff`` was started again at that
+commit (02:03), found every slice stage and the top's stages up to the tree up to date, and
+stopped in the same place (02:21), since the incremental route had kept its routes and it is
+the estimate after the antenna step that finds none. The hook now wraps the estimate
+instead: where it finds no routes, the whole design is routed again, congestion allowed, and
+estimated (commit 98c20d5). ``make signoff`` started a third time at that commit (02:22):
+
+::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    [WARNING FLW-0990] The parasitic estimate found no routes (EST-0005); routing the whole design again.
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Took 384 seconds: estimate_parasitics -global_routing
+
+The whole route again left 10 gcells with 13 tracks of overflow, all in the column at x 106
+to 107.7 um at the south edge beside the south-west slice. Detailed routing started on that.
+The cause is the 644 port and hold buffers that placement put in the rows under the slices,
+outside the spine; a placement blockage there was not tried, since it needs the placement
+again.
+
+The stops cost the slice lane twice: each start of ``make signoff`` runs the slice's sign-off
+again, and the first two were stopped with it. The slice's flow stages were not run again.
+
+CI
+--
+
+CI took 28 min 15 s (commit 822071b). The top's detailed placement on trial views set its
+time. CI now synthesizes the top on trial views and runs ``signoff run --early`` on that
+netlist, which the requirements allow for a level that CI does not place, and runs the two
+benches side by side (``scripts/ci.sh``, three lanes). The top's placement and its floorplan
+check stay in ``make signoff``. A clean clone of commit 10e619a with an empty HOME passed
+("ci: 10 passed, 0 failed") in 25 min 39 s at low priority, beside the top's global route on
+12 threads and the slice's sign-off on 3 jobs: the slice's global placement took 14 min 29 s
+and the top's synthesis with its trial views 8 min 6 s of that. It was not timed on an idle
+machine.
 
