@@ -81,6 +81,12 @@ HANDOFF = build/handoff
 
 handoff:
 	mkdir -p $(HANDOFF)/gru_slice $(HANDOFF)/gru_top
+	{ echo "Hand-off views of Gismondine-GRU"; \
+	  echo "written $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  if [ -f build/signoff_steps/commit.txt ]; then echo "layouts from the make signoff $$(sed 's/^signoff: //' build/signoff_steps/commit.txt)"; \
+	  else echo "layouts from build/, not from a make signoff run"; fi; \
+	  echo "one extraction rule set: each level's SPEF serves the slow, fast and typical corners"; \
+	} > $(HANDOFF)/MANIFEST.txt
 	cp $(SLICE_VIEWS)/gru_slice.lef $(SLICE_VIEWS)/gru_slice_*.lib $(SLICE_VIEWS)/gru_slice_*.insertion $(HANDOFF)/gru_slice/
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gru_slice/gru_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/gru_slice/gru_slice.v
@@ -101,6 +107,7 @@ handoff:
 			VIEW_OUTPUT=$(HANDOFF)/gru_top/gru_top_$$mode.sdc \
 			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
+	cd $(HANDOFF) && find gru_slice gru_top -type f | sort | xargs sha1sum >> MANIFEST.txt
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
 # the project's own checks
