@@ -1,67 +1,126 @@
 Integration
 ===========
 
-The chip carries one Gismondine-GRU for each vector core, 16 in all. You integrate
-``gru_top`` as a hard macro of 314.000 um x 364.920 um in ASAP7 that routes signals up to M7 and
-carries its own power mesh on M8 and M9. This chapter gives what you need around it. The
-behaviour at the ports is in ``interface.rst``.
+``gru_top`` is placed on the chip as a hard macro of 314.000 um x 364.920 um in ASAP7 (run
+T17). It holds the spine and four copies of the ``gru_slice`` partition, routes its signals on
+M2 to M7 and carries its own power mesh on M8 and M9. The behaviour at the ports and in the
+registers is specified in ``interface.rst``.
+
+The slice of record is S15, which the current ``make signoff`` run built and signed off. The
+top of that run, T21, is still being routed, so the top of record is T17, built on the slice
+S14. The records of these runs are in ``runs/``.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from the routed databases to
-``build/handoff/gru_top/`` and ``build/handoff/gru_slice/``. The slice views are the ones the
-top was built on. Run ``make signoff`` first, which builds both levels and their views.
+``make handoff`` copies the views of both levels from ``build/`` to ``build/handoff/gru_top/``
+and ``build/handoff/gru_slice/``, and writes the constraints of each mode from the routed
+databases. It builds nothing, so you run ``make signoff`` first. The slice views are the ones
+that the top was built on.
 
-============= ================================= ===============================================
-view          file                              contents
-============= ================================= ===============================================
-GDS           ``gru_top.gds``                   full layout, with the slice layout merged
-LEF           ``gru_top.lef``                   abstract with pins and obstructions on every
-                                                layer that the layout uses
-Liberty       ``gru_top_<corner>.lib``          timing model for ``slow``, ``typical`` and
-                                                ``fast``, each written in a session of its own,
-                                                with the test inputs free, so it holds the arcs
-                                                of both modes
-insertion     ``gru_top_<corner>.insertion``    mean clock arrival at the registers, in ps,
-                                                midway between early and late
-netlist       ``gru_top.v``                     gate-level netlist, the slices as instances of
-                                                ``gru_slice`` (its netlist in ``gru_slice/``)
-SPEF          ``gru_top.spef``                  extracted parasitics of the top, one file for
-                                                every corner (the kit has one rule set)
-SDC           ``gru_top_func.sdc``,             constraints of the two modes, written from the
-              ``gru_top_shift.sdc``             routed database, so each port delay names its
-                                                reference register
-============= ================================= ===============================================
+============= ======================================= =========================================
+view          files                                   contents
+============= ======================================= =========================================
+GDS           ``gru_top.gds``, ``gru_slice.gds``      full layout, the top with the slice
+                                                      layout merged
+LEF           ``gru_top.lef``, ``gru_slice.lef``      abstract with pins and obstructions on
+                                                      every layer that the layout uses
+Liberty       ``<level>_<corner>.lib``                timing model at ``slow``, ``typical``
+                                                      and ``fast``, with ``test_mode`` and
+                                                      ``scan_en`` free, so it holds the arcs of
+                                                      both modes
+insertion     ``<level>_<corner>.insertion``          mean clock arrival at the level's
+                                                      registers in ps, midway between early
+                                                      and late
+netlist       ``gru_top.v``, ``gru_slice.v``          gate-level netlist, the slices as
+                                                      instances of ``gru_slice``
+SPEF          ``gru_top.spef``, ``gru_slice.spef``    extracted parasitics of each level alone
+SDC           ``<level>_func.sdc``,                   constraints of the two modes, in which
+              ``<level>_shift.sdc``                   each port delay names its reference
+                                                      register
+============= ======================================= =========================================
 
-The timing models are written without a driving cell on the inputs, which the model would
-otherwise count into every arc.
+Each Liberty file is written in a session of its own, from the routed database and its SPEF,
+and without a driving cell on the inputs, which the model would otherwise count into every
+arc. The kit has one extraction rule set, so one SPEF serves all three corners.
 
-The SRAM macros are modelled by the kit's abstract, typical-only ``fakeram_256x128`` views, so
-every figure that depends on them (read timing with a 10% derate, 3 mW per macro) is an
-estimate.
+``build/handoff/MANIFEST.txt`` names the commit at which ``make handoff`` ran, with a note if
+the checkout had uncommitted changes. It also names the ``make signoff`` run that built the
+layouts (or says that they did not come from one), carries the SPEF note above and ends with
+a SHA-1 checksum of every view. Compare the checksums when you take the views over.
 
-Pins
-----
+No hand-off set exists yet from a run in which both levels are signed off. T21 has no final
+database or views, so ``make handoff`` on the current build stops when it copies the top's
+views. T17 has views, but its layout came from an ECO stage run by hand on T13's route, and
+``make`` cannot rebuild it.
 
-================================================ ========== ================================
-interface                                        edge       layers
-================================================ ========== ================================
-return ports ``ret<n>_*``                        south      M5 and M7, under the spine
-``dense_in_*`` (255:0 west, 511:256 east)        south      M5, under each slice column
-writeback ``wb_*``                               north      M5 and M7, over the spine
-``dense_out_*``                                  north      M5, over each slice column
-APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``,  west       M4 and M6
-``test_mode``, ``scan_en``, ``scan_in``,
-``scan_out``
-================================================ ========== ================================
+Ports and budgets
+-----------------
+
+Each budget is the external delay from the launching register or to the capturing register
+outside the unit. It counts from the mean clock arrival at the spine's registers, which the
+``gru_top_<corner>.insertion`` file gives. The unit meets its own side at SS with 35 ps setup
+uncertainty, 10 ps hold uncertainty and 5% OCV, so your side of each path must fit within the
+external delay. The unit checks hold with a minimum external delay of 0 ps at every port, so
+no path outside may be shorter than that from the same reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 12 10 10
+
+   * - interface
+     - edge, layers
+     - clock
+     - input
+     - output
+   * - return ports ``ret<n>_valid``, ``ret<n>_slice``, ``ret<n>_beat`` in, ``ret<n>_ready`` out
+     - south, M5 and M7, under the spine
+     - ``clk``
+     - 540 ps
+     - 540 ps
+   * - writeback ``wb_valid``, ``wb_data``, ``wb_index`` out, ``wb_ready`` in
+     - north, M5 and M7, over the spine
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - ``dense_in_valid``, ``dense_in_data``
+     - south, M5, bits 255:0 under the west column, 511:256 under the east
+     - ``clk``
+     - 680 ps
+     -
+   * - ``dense_out_valid``, ``dense_out_data``
+     - north, M5, each bit over its input
+     - ``clk``
+     -
+     - 440 ps
+   * - APB ``apb_*``
+     - west, M4 and M6, beside the west channel
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - west, M4 and M6
+     - see `Scan chains`_
+     -
+     -
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``
+     - west, M4 and M6
+     - see below
+     -
+     -
+
+A budget also covers the handshake signal that runs the other way (``ret<n>_ready`` out,
+``wb_ready`` in). ``ret<n>_ready`` and ``wb_valid`` are also gated by the raw ``rst_n`` pin
+after their registers. That path is bounded by ``set_max_delay`` to 1,250 ps from ``rst_n``
+and has no clock, and ``presetn`` is bounded to 10 ns. ``test_mode`` and ``scan_en`` are
+constant in each mode and have no budget.
 
 Place the memory fabric's return logic south of the unit and the vector register file north
-of it, so the return and writeback ports need no long wires. The dense-vector bus enters on the
-south edge and leaves on the north edge at the same x for each bit.
+of it, so that the return and writeback ports need no long wires. The dense-vector bus enters
+on the south edge and leaves on the north edge at the same x for each bit.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ============ ======================= =====================================================
 clock        mode ``func``           mode ``shift``
@@ -70,52 +129,81 @@ clock        mode ``func``           mode ``shift``
 ``pclk``     100 MHz (10 ns)         100 MHz (10 ns)
 ============ ======================= =====================================================
 
-``clk`` and ``pclk`` are asynchronous to each other, and the unit synchronizes every signal that
-crosses between them. The block was timed with 35 ps setup and 10 ps hold uncertainty. The
-``clk`` pin feeds the unit's own tree, which branches in the middle of the spine. The Liberty
-model gives its clock tree paths, and the ``.insertion`` file the mean register arrival at each
-corner, for you to balance at the chip level.
+``clk`` and ``pclk`` are asynchronous to each other, and the unit synchronizes every signal
+that crosses between them. The ``clk`` pin drives a BUFx12 at the west end of the channel
+between the west slices, and the tree branches in the middle of the spine. The
+``.insertion`` file of each view gives the mean register arrival at each corner for you to
+balance at the chip level:
 
-``rst_n`` and ``presetn`` are active low and may be asserted and released asynchronously. Hold
-each one low for at least 8 ``pclk`` cycles (80 ns) with both clocks running, whether you reset
-one domain alone or both together. A shorter reset, or one with a stopped clock, has no
-specified outcome. After ``rst_n`` rises the slices clear their accumulators for about 520
-``clk`` cycles, and the return ports stay not ready until then. What each reset does alone is
-given in ``interface.rst``.
+=============== ====== ============ ============ ============
+level           run    slow         typical      fast
+=============== ====== ============ ============ ============
+``gru_top``     T17    570.4 ps     432.4 ps     353.4 ps
+``gru_slice``   S15    299.9 ps     224.4 ps     181.9 ps
+=============== ====== ============ ============ ============
 
-Port budgets
-------------
+The slices' ``clk`` pins are fed by a branch of their own. They are taken off the clock net
+before the spine's tree is built. Afterwards a trunk buffer in the middle of the spine drives
+four matched branches, each with a repeater at most every 40 um and a BUFx12 beside its slice
+pin. Delay buffers at the root balance the slice registers (the pin arrival plus the slice
+view's ``.insertion`` figure) against the mean of the spine's registers, and the trunk
+buffer's drive trims what whole buffers cannot. The balance is made on the placement
+estimate, and the slices read about 39 ps later at SS and 38 ps later at FF routed (T17) than
+at T13's tree stage, so the tree aims 22 ps early at SS and 19 ps early at FF.
 
-Each budget is the external delay from the launching or to the capturing register outside the
-unit, on the clock of the interface in mode ``func``. The unit meets its side of each path with
-the SS corner, 35 ps setup uncertainty and 5% OCV, so your side must fit within the external
-delay.
+The slice clock offset is a copy's mean register arrival less the mean arrival at the spine's
+registers on the routed top. In every copy it must stay within 20 ps at SS and 15 ps at FF
+either way, and ``make check-targets-top`` checks it. T17 reads +36.9 to +46.6 ps at SS and
++30.8 to +37.2 ps at FF and fails in all eight copies and corners. T21's tree stage left the
+slices 6.8 ps early (SS) and 6.4 ps late (FF) against the aim on the placement estimate. Its
+routed offset has not been measured yet.
 
-================================ ============ ============ ===========
-interface                        input        output       clock
-================================ ============ ============ ===========
-return ports ``ret<n>_*``        540 ps       540 ps       ``clk``
-writeback ``wb_*``               560 ps       560 ps       ``clk``
-dense-vector bus ``dense_*``     680 ps       440 ps       ``clk``
-APB ``apb_*``                    4 ns         4 ns         ``pclk``
-================================ ============ ============ ===========
+Resets
+------
 
-A budget applies to the handshake signal in the other direction too (``ret<n>_ready`` out,
-``wb_ready`` in). ``ret<n>_ready`` and ``wb_valid`` are also gated by the raw ``rst_n`` pin
-after their registers. That path is bounded by ``set_max_delay`` and has no clock. ``rst_n``,
-``presetn``, ``test_mode`` and ``scan_en`` have no input budget in mode ``func``.
+``rst_n`` resets the core (the spine's ``clk`` logic and the slices) and ``presetn`` the APB
+register file. Both are active low and may be asserted and released asynchronously. Each
+passes a two-stage synchronizer in its own domain, and the registers behind it use a
+synchronous reset. Hold each one low for at least 8 ``pclk`` cycles (80 ns, 64 ``clk`` cycles
+in mode ``func``) with both clocks running, whether you reset one domain alone or both
+together. The 8 cycles cover the synchronizer, the crossing into the other domain and one
+handshake round trip held in reset. A shorter reset, or one with a stopped clock, has no
+specified outcome.
 
-Power grid
-----------
+There is no required order between the two resets. After ``rst_n`` rises, events follow in
+this order:
 
-The unit carries its own VDD and VSS mesh on M8 and M9, and its power pins are the M9 stripes
-of that mesh. Connect the chip grid to every one of them. The slices connect to the top
-mesh through their M6 power pins. Static IR drop inside the unit is within 3% of the supply per
-rail (1% in the slices, 2% at the top) at 3 mW per SRAM macro, 48 mW for the 16 macros. Your
-chip-level drop adds to this figure.
+#. The core's synchronizer and one pipeline register release the slices' ``rst_n`` pins.
+#. Each slice clears its accumulators (512 cycles with two banks, about 520 ``clk`` cycles
+   in all).
+#. ``CORE_READY`` rises, and then the ``ret<n>_ready`` outputs.
 
-Scan and test
--------------
+While ``rst_n`` is low, ``ret<n>_ready`` and ``wb_valid`` are 0 from the falling edge of the
+pin on, and the dense-vector bus keeps passing vectors. After ``presetn`` rises, ``apb_ready``
+stays 0 until the synchronized reset has ended and for two more ``pclk`` cycles. What each
+reset does alone and together is given in ``interface.rst``.
+
+In mode ``shift`` the synchronizers are bypassed and both pins act on the registers directly,
+so you must hold them high while you shift.
+
+Scan chains
+-----------
+
+The unit has 41 scan chains of ``SDFH`` flip-flops, chain n from ``scan_in[n]`` to
+``scan_out[n]``. Bits 8s+7:8s belong to slice tag s (tag 0 ``u_slice_sw``, 1 ``u_slice_nw``,
+2 ``u_slice_se``, 3 ``u_slice_ne``), bits 39:32 are the spine's own ``clk`` chains and bit 40
+is the ``pclk`` chain. Each slice chain runs through its slice (465 flip-flops in S15) and
+continues through a tail of about 156 spine flip-flops, so that every ``clk`` chain comes
+out at one length. In T21's tree stage the 40 ``clk`` chains hold 620 to 621 flip-flops and
+the ``pclk`` chain 352. T17 has no tails, so its slice chains hold 465 and its spine chains
+1,244 to 1,245.
+
+``scan_chains.rst`` lists every chain with its clock, the slice pin it passes, its length,
+its first and last flip-flop at the top and whether a bit arrives at ``scan_out`` inverted.
+``make scan-map`` writes it from a top database, by default the final one. The current copy
+comes from T21's tree stage, whose chains the later stages keep, and must be written again
+from T21's final database. The command stops without writing where a chain is broken, for
+example where a slice chain has no tail, as in T17.
 
 =========== ======================================= =====================================
 mode        pins                                    clocks
@@ -124,9 +212,122 @@ mode        pins                                    clocks
 ``shift``   ``test_mode`` = 1, ``scan_en`` = 1      ``clk`` and ``pclk`` at 10 ns
 =========== ======================================= =====================================
 
-The unit has 41 scan chains of ``SDFH`` flip-flops: ``scan_in[8s+7:8s]`` and
-``scan_out[8s+7:8s]`` for slice tag s, bits 39:32 for the spine's ``clk`` chains and bit 40 for
-its ``pclk`` chain. Every clock gate is transparent while ``scan_en`` is 1. In ``test_mode`` the
-reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act on the registers directly
-and must be held high while you shift. The chain lengths and order are written out by scan
-insertion with the netlist.
+In mode ``func`` the scan ports carry no data. With ``scan_en`` at 0 every flip-flop takes
+its functional input, so a value at ``scan_in`` is never captured, and ``scan_out`` is read
+only while shifting. The ``func`` constraints therefore cut setup from every ``scan_in`` and
+to every ``scan_out`` port and keep a 0 ps delay at each, so that hold is still checked.
+Setup at the scan ports is timed in mode ``shift``, with 5 ns of input and output delay on
+the chain's clock. ``make scan-func-check`` confirms on the final netlists that ``scan_in``
+has no effect in mode ``func``. Every clock gate is transparent while ``scan_en`` is 1.
+
+Power
+-----
+
+The unit carries its own VDD and VSS mesh, and its power pins are the M9 straps of that mesh
+(14 VDD and 15 VSS pin shapes in T17). Connect the chip grid to every one of them. Each slice
+has its own grid with power pins on M6, which the M7 straps of the top join where they
+cross the slice.
+
+===== ============================================== ============================================
+layer top, width and pitch of a VDD and VSS pair     slice, width and pitch of a VDD and VSS pair
+===== ============================================== ============================================
+M1    0.018 um rails on every row (0.54 um)          the same
+M2    0.018 um rails on every row (0.54 um)          the same
+M4                                                   SRAM rails, joined to the M5 straps
+M5    0.12 um, 5.4 um                                0.12 um, 5.376 um
+M6    0.288 um, 10.8 um                              0.288 um, 5.376 um, the slice's power pins
+M7    0.288 um, 10.8 um
+M8    1.6 um, 10.8 um, from the south slices'
+      south edge to the north slices' north edge
+M9    1.6 um, 21.6 um, the unit's power pins
+===== ============================================== ============================================
+
+Static IR drop inside the unit must stay within 3% of the supply on each rail. A cell in a
+slice sees the drop of both levels, so the limit is split into 1% inside the slice and 2% at
+the top, and ``make check-ir-split`` adds the worst rails of the two levels' sign-off runs.
+The drop is computed at the workload's power at TT, with 3 mW added for each SRAM macro (48
+mW for the 16). At the top each slice draws the power of its own sign-off run.
+
+========== ====== ==================== ==================== =======
+level      run    VDD                  VSS                  limit
+========== ====== ==================== ==================== =======
+slice      S15    0.60% (4.18 mV)      0.44% (3.06 mV)      1%
+top        T17    0.73% (5.10 mV)      0.67% (4.72 mV)      2%
+========== ====== ==================== ==================== =======
+
+Together the worst rails of S15 and T17 come to 1.33% (``make check-ir-split``). T21's drop
+has not been computed yet. Your chip-level drop adds to these figures.
+
+Slice port budget
+-----------------
+
+Every slice port has one budget, used unchanged by all four copies. Each port has a register
+on both sides of the pin, and the outside gets 60% of the period (750 ps in mode ``func``,
+6 ns in ``shift``) as input and output delay, with a minimum of 0 ps. It counts from the
+slice's own mean register arrival. The budget was revised once, from the first flat timing
+across both levels (T13's top with S10's slice). The early budget of ``dense_in_*`` went
+from 0 to -20 ps, so the slice holds data that arrives 20 ps before its mean register
+arrival. Every other port kept its budget.
+
+The table gives each port group's worst slack in ps over the four copies, both modes and both
+corners (``make flat-timing``). Before is T13's top with S10's slice, after is T13's top with
+S12's slice, and the last column is for the final run.
+
+=================== === ====== ====== ====== ====== =================
+port                dir setup  setup  hold   hold   T21 (final run)
+                        before after  before after
+=================== === ====== ====== ====== ====== =================
+beat_data           in  267.0  251.9  36.6   32.4   not yet run
+beat_ready          out 510.2  530.2  133.1  124.9  not yet run
+beat_valid          in  697.5  716.9  44.7   36.9   not yet run
+control_clear_error in  699.3  711.9  160.5  120.2  not yet run
+control_drain       in  665.9  693.9  164.9  114.7  not yet run
+dense_in_data       in  226.9  88.8   -0.5   -4.0   not yet run
+dense_in_valid      in  59.3   47.6   3.6    22.4   not yet run
+dense_out_data      out 413.1  389.3  35.6   47.9   not yet run
+dense_out_valid     out 429.0  532.7  145.5  91.7   not yet run
+drain_credit        in  628.9  663.7  43.8   31.8   not yet run
+drain_data          out 647.9  606.7  26.7   40.1   not yet run
+drain_valid         out 514.6  533.9  52.6   45.1   not yet run
+drain_word          out 636.6  649.4  40.3   31.1   not yet run
+rst_n               in  594.8  606.4  74.5   71.4   not yet run
+scan_in             in  6.8    12.2   67.6   47.4   not yet run
+scan_out            out 31.8   6.9    100.8  125.9  not yet run
+status_busy         out                             not yet run
+status_drain_done   out 767.2  779.8  51.7   47.7   not yet run
+status_drop         out 830.2  854.1  82.7   72.9   not yet run
+status_error        out 834.3  852.8  60.2   52.7   not yet run
+status_ready        out 741.3  749.4  60.9   59.6   not yet run
+=================== === ====== ====== ====== ====== =================
+
+``status_busy`` is left open at the top and has no timed path. The revision did not cure the
+dense inputs' hold. With S12 they read -4.0 ps flat, because the slice's own hold buffers on
+that input were matched by a late clock leaf at its dense stage. Under the current constraints
+flat timing of T17 with S14 passes (setup +19.9 ps at SS in mode ``func``, hold +7.9 ps).
+
+Estimates
+---------
+
+The SRAM macros are modelled by the kit's abstract ``fakeram_256x128`` views, whose Liberty
+model is typical only. These figures rest on it and are estimates:
+
+- The slack of every path that starts or ends at a macro, at every corner. Such paths are
+  timed with a 10% derate on the macro (218 ps clock to output, 240 ps derated).
+- The power figures (slice 28.58 mW at TT in S15, unit 122.83 mW in T17) and every IR drop
+  above, which take 3 mW for each macro.
+
+What is not signed off
+----------------------
+
+- The top is not signed off. T21 is still being routed in the current ``make signoff`` run,
+  and neither its sign-off nor the project's own checks on it have run.
+- T17 reads SIGNOFF PASS, but fails two checks added since, which ``signoff/pending`` lists:
+  the slice clock offset (``targets_top``, figures above) and the chain balance
+  (``floorplan_top``, 1,245 flip-flops in the longest ``clk`` chain against a mean of 620.9).
+  Its sign-off timed setup at the scan ports in mode ``func`` (+5.7 ps at ``scan_out[21]``).
+  Under the current constraints its worst setup is +27.3 ps, from the timing checks alone.
+- CI aims at 20 minutes and has not been shown within that. It took 28 min 15 s at commit
+  822071b. Split into three lanes (commit 10e619a) it passed in 25 min 39 s beside the top's
+  build, and it has not been timed on an idle machine.
+- ``scan_chains.rst`` and the T21 column of the slice port table wait for T21's final
+  database.

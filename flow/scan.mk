@@ -11,7 +11,7 @@ SCAN_SEED ?= 1
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(FLOW_HOME)/platforms/asap7 \
 	--simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED)
 
-.PHONY: scan-check-slice scan-check-top scan-func-check
+.PHONY: scan-check-slice scan-check-top scan-func-check scan-map
 
 scan-check-slice:
 	$(SCAN_SHIFT) --level slice --slice-netlist $(SCAN_SLICE_NETLIST) --work $(SCAN_WORK)/gru_slice
@@ -34,3 +34,14 @@ scan-func-check:
 	$(PYTHON) scripts/scan_func.py --platform $(FLOW_HOME)/platforms/asap7 --simulator $(SCAN_SIMULATOR) \
 		--seed $(SCAN_SEED) --cycles $(SCAN_FUNC_CYCLES) --scan-en $(SCAN_FUNC_ENABLE) \
 		--top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --work $(SCAN_WORK)/func
+
+# Map of the top's chains for chip integration, from the final database unless
+# SCAN_MAP_ODB names another. SCAN_MAP_SOURCE names the run in the map's first line.
+SCAN_MAP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_MAP_OUTPUT ?= doc/scan_chains.rst
+SCAN_MAP_SOURCE ?=
+
+scan-map:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/scan_map.tcl \
+		SCAN_MAP_ODB=$(SCAN_MAP_ODB) SCAN_MAP_OUTPUT=$(SCAN_MAP_OUTPUT) SCAN_MAP_SOURCE="$(SCAN_MAP_SOURCE)" \
+		RUN_LOG_NAME_STEM=scan_map

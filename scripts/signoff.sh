@@ -84,6 +84,7 @@ if step slice_views make slice-views SLICE_THREADS=$slice_threads; then
         top_lane() {
             step floorplan_top make check-floorplan-top-final TOP_THREADS=1
             step scan_top make scan-check-top
+            step scan_map make scan-map SCAN_MAP_SOURCE="the make signoff run of $(git rev-parse --short HEAD)" TOP_THREADS=1
             step scan_func make scan-func-check
             step flat_timing make flat-timing FLAT_JOBS=2
             step targets_top make check-targets-top TOP_THREADS=1
