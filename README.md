@@ -49,7 +49,11 @@ is signed off.
 - The slice is signed off from the rebuild: S15 reads SIGNOFF PASS (28 checks, `--record`),
   and its floorplan, scan and targets checks pass.
 - The top's rebuild T21 is in progress in the same `make signoff` run. Its tree stage left the
-  slices 6.8 ps early (SS) and 6.4 ps late (FF) against the aim on the placement estimate.
+  slices 6.8 ps early (SS) and 6.4 ps late (FF) against the aim on the placement estimate. Its
+  global route stopped the run twice (EST-0005 after an incremental route that ended
+  congested); the hook now routes the whole design again there, which left 10 gcells over by
+  13 tracks beside the rows under the south-west slice, and detailed routing is under way. A
+  later `make signoff` on this build/ resumes from the top's last finished stage.
 - T17 reads SIGNOFF PASS, but fails two checks added since (`signoff/pending`): the slice
   clock offset (`targets_top`) and the chain balance (`floorplan_top`).
 - The block is not yet signed off as a whole: that needs T21's sign-off and every own check
