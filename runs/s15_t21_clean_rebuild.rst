@@ -240,6 +240,31 @@ again.
 The stops cost the slice lane twice: each start of ``make signoff`` runs the slice's sign-off
 again, and the first two were stopped with it. The slice's flow stages were not run again.
 
+Wall time of each top stage so far (12 threads; ``build/signoff_steps/times.csv`` holds each
+step of ``make signoff``):
+
+=================================== ==========
+stage                               time
+=================================== ==========
+synthesis                           1 min 17 s
+floorplan, macros, taps, grid       2 min 56 s
+global placement and IO             10 min 37 s
+resize and detailed placement       13 min 23 s
+clock tree                          21 min 54 s
+global route (third start)          28 min 1 s
+detailed route, first round         24 min (20,775 violations; T13's first round 20,466)
+=================================== ==========
+
+Not run yet
+-----------
+
+At the end of this session T21 was in detailed routing, so nothing after it has run: the
+top's ECO stage and finish, its views, its sign-off, flat timing, the scan shift and
+``scan-func-check`` on the final netlists, the slice clock offset and targets on the routed
+top, the IR split, the scan chain map of the final top and the hand-off views. The figures
+of the findings marked "see T21" stay open until then, and the block is not signed off from
+this run.
+
 CI
 --
 
