@@ -233,9 +233,10 @@ estimated (commit 98c20d5). ``make signoff`` started a third time at that commit
 
 The whole route again left 10 gcells with 13 tracks of overflow, all in the column at x 106
 to 107.7 um at the south edge beside the south-west slice. Detailed routing started on that.
-The cause is the 644 port and hold buffers that placement put in the rows under the slices,
-outside the spine; a placement blockage there was not tried, since it needs the placement
-again.
+Placement put 644 port and hold buffers in the four rows under the slices, outside the spine,
+but that alone is not the cause: T13's tree stage had 948 cells there and routed without
+overflow. The cause was not traced further. A placement blockage there was not tried, since
+it needs the placement again.
 
 The stops cost the slice lane twice: each start of ``make signoff`` runs the slice's sign-off
 again, and the first two were stopped with it. The slice's flow stages were not run again.
