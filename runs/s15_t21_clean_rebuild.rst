@@ -256,11 +256,38 @@ global route (third start)          28 min 1 s
 detailed route, first round         24 min (20,775 violations; T13's first round 20,466)
 =================================== ==========
 
+Detailed routing ended clean in 7 rounds and 1 h 28 min (20,775, 4,112, 3,493 violations in
+the first three rounds, T13 20,466, 4,159, 3,436). The ECO stage then read, on its own
+extraction and the flow's constraints:
+
+::
+
+    [INFO FLW-1401] Routed:
+    worst slack max 38.4
+    worst slack min -11.8
+    u_return_xbar.g_slice[3].g_entry[0].stored[122]$_DFF_P_/SE  320.00  633.95 -313.95 (VIOLATED)
+    [INFO FLW-1402] 28 cells swapped from L to R on min paths in 1 rounds.
+    [INFO FLW-1411] 4 buffers inserted on long port nets.
+    [INFO FLW-1412] 621 hold buffers inserted in 3 rounds.
+    [INFO FLW-1414] 1217 nets touched, 592 of them lost their wires.
+
+Setup has 38.4 ps to spare before any swap (T17: -17.8 ps), since the scan ports no longer
+bind. Hold needs 621 buffers (T17: 125). A scratch timing query on the routed database and
+the stage's extraction, with the flow's constraints, repeats the transitions: 126 pins over
+the 320 ps limit, 118 of them scan enable pins of the crossbar's entries for slices 3 and 1
+(``u_return_xbar.g_slice[3].g_entry[0]`` alone 94), the rest scan inputs, flip-flop outputs
+and gate inputs nearby. On the worst net (``net13415``, 50 scan enable pins within 8 x 13 um)
+the driver's output switches in 229 ps and its loads in 634 ps, so the routed wire, not the
+driver, is slow. That part of the spine sits under the north slices' beat pins, where runs
+T10 to T12 were congested. The ECO stage mends transitions only on port nets, so unless
+sign-off leaves the scan enable nets of a held-constant enable out, T21 can be expected to
+miss the transition limit there. Not traced further in this session.
+
 Not run yet
 -----------
 
-At the end of this session T21 was in detailed routing, so nothing after it has run: the
-top's ECO stage and finish, its views, its sign-off, flat timing, the scan shift and
+At the end of this session T21 was in its ECO stage, so nothing after it has run: the
+top's finish, its views, its sign-off, flat timing, the scan shift and
 ``scan-func-check`` on the final netlists, the slice clock offset and targets on the routed
 top, the IR split, the scan chain map of the final top and the hand-off views. The figures
 of the findings marked "see T21" stay open until then, and the block is not signed off from
