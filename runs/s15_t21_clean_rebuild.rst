@@ -283,11 +283,21 @@ T10 to T12 were congested. The ECO stage mends transitions only on port nets, so
 sign-off leaves the scan enable nets of a held-constant enable out, T21 can be expected to
 miss the transition limit there. Not traced further in this session.
 
+The stage's router ended clean in 7 rounds (1,484, 442, 415, 8, 3, 3, 0 violations; T17: 5
+rounds from 792), and the stage took 1 h 4 min 47 s:
+
+::
+
+    [INFO FLW-1417] After the buffers, worst max slack 38.6 ps at u_return_xbar.g_slice[1].g_entry[0].u_entry_gate.u_icg/ENA.
+    [INFO FLW-1417] After the buffers, worst min slack 9.0 ps at u_return_xbar.g_port[1].second_entry[165]$_DFF_P_/D.
+
+The 126 pins over the transition limit are still there after the stage.
+
 Not run yet
 -----------
 
-At the end of this session T21 was in its ECO stage, so nothing after it has run: the
-top's finish, its views, its sign-off, flat timing, the scan shift and
+At the end of this session T21 was in its finish stage, so nothing after it has run: the
+top's views, its views, its sign-off, flat timing, the scan shift and
 ``scan-func-check`` on the final netlists, the slice clock offset and targets on the routed
 top, the IR split, the scan chain map of the final top and the hand-off views. The figures
 of the findings marked "see T21" stay open until then, and the block is not signed off from

@@ -53,10 +53,11 @@ is signed off.
   global route stopped the run twice (EST-0005 after an incremental route that ended
   congested); the hook now routes the whole design again there, which left 10 gcells over by
   13 tracks beside the rows under the south-west slice. Detailed routing ended clean in 7
-  rounds, and the ECO stage is under way: it reads setup +38.4 ps and hold -11.8 ps before
-  its changes, and 126 pins over the transition limit on slow routed scan enable nets under
-  the north slices' beat pins, which the stage does not mend. A later `make signoff` on this
-  build/ resumes from the top's last finished stage.
+  rounds, and so did the ECO stage's router: in the flow T21 reads setup +38.6 ps and hold
+  +9.0 ps, but 126 pins over the transition limit on slow routed scan enable nets under the
+  north slices' beat pins, which the stage does not mend. Its finish, views and sign-off had
+  not run at the end of this session. A later `make signoff` on this build/ resumes from the
+  top's last finished stage.
 - T17 reads SIGNOFF PASS, but fails two checks added since (`signoff/pending`): the slice
   clock offset (`targets_top`) and the chain balance (`floorplan_top`).
 - The block is not yet signed off as a whole: that needs T21's sign-off and every own check
