@@ -8,10 +8,11 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top routed, run T17](doc/images/gru_top_routed.png)
+![gru_top routed, run T21](doc/images/gru_top_routed.png)
 
-*`gru_top` routed (run T17): four slice copies, R0 in the west column and MY in the east, the
-spine up the middle, return ports on the south edge and writeback on the north.*
+*`gru_top` routed (run T21, the rebuild, after its ECO stage; not yet signed off): four slice
+copies, R0 in the west column and MY in the east, the spine up the middle, return ports on
+the south edge and writeback on the north.*
 
 ## Targets
 
