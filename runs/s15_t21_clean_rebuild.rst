@@ -296,12 +296,21 @@ The 126 pins over the transition limit are still there after the stage.
 Not run yet
 -----------
 
-At the end of this session T21 was in its finish stage, so nothing after it has run: the
-top's views, its views, its sign-off, flat timing, the scan shift and
-``scan-func-check`` on the final netlists, the slice clock offset and targets on the routed
-top, the IR split, the scan chain map of the final top and the hand-off views. The figures
-of the findings marked "see T21" stay open until then, and the block is not signed off from
-this run.
+The top's finish and views ended at 05:40 (``top_views`` step, 3 h 18 min from the third
+start). Two of the top's own checks then ran on T21's final database and netlists:
+
+::
+
+    PASS scan chains: 41 of 41 chains to scan_out[i], 10310 of 10310 scan flip-flops on them
+    PASS scan chain balance: 40 clk chains of 620 to 621 flip-flops, mean 621.0; longest at most 1% over the mean
+    scan_shift: chain 39: pass, pattern out after 621 clocks
+    scan_shift: 41 chains passed, 0 failed
+
+So the ``floorplan_top`` row leaves ``signoff/pending``. At the end of this session the top's
+sign-off, ``scan-func-check``, flat timing, the slice clock offset and targets on the routed
+top, the four-state and latency checks, the IR split, the scan chain map of the final top and
+the hand-off views had not finished. The figures of the findings marked "see T21" stay open
+until then, and the block is not signed off from this run.
 
 CI
 --

@@ -28,7 +28,7 @@ is signed off.
 | hold, top (sign-off) | slack >= 0 | +1.7 ps at FF | T17 |
 | flat timing, both levels, every mode and corner | no miss | passes under the current constraints (func SS +19.9 ps, hold +7.9 ps) | T17 with S14 |
 | slice clock offset from the spine | 20 ps SS, 15 ps FF | +36.9 to +46.6 ps SS, +30.8 to +37.2 ps FF (fails) | T17 |
-| scan chains, longest `clk` chain | within 1% of the mean | 1,245 against a mean of 620.9 (fails); 620 to 621 in T21's placement | T17, T21 |
+| scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245, fails) | T21 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 | `make latency-check` |
@@ -56,11 +56,12 @@ is signed off.
   13 tracks beside the rows under the south-west slice. Detailed routing ended clean in 7
   rounds, and so did the ECO stage's router: in the flow T21 reads setup +38.6 ps and hold
   +9.0 ps, but 126 pins over the transition limit on slow routed scan enable nets under the
-  north slices' beat pins, which the stage does not mend. Its finish, views and sign-off had
-  not run at the end of this session. A later `make signoff` on this build/ resumes from the
+  north slices' beat pins, which the stage does not mend. Its sign-off had not finished at
+  the end of this session. A later `make signoff` on this build/ resumes from the
   top's last finished stage.
-- T17 reads SIGNOFF PASS, but fails two checks added since (`signoff/pending`): the slice
-  clock offset (`targets_top`) and the chain balance (`floorplan_top`).
+- T17 reads SIGNOFF PASS, but fails two checks added since: the chain balance, which T21
+  passes, and the slice clock offset (`targets_top` in `signoff/pending`), not yet measured on
+  T21. T21's final netlist shifts through all 41 chains (`make scan-check-top`).
 - The block is not yet signed off as a whole: that needs T21's sign-off and every own check
   from the one `make signoff` run. runs/s15_t21_clean_rebuild.rst records the run so far.
 - The slice port budget was revised once, from T13's flat timing; each port's worst slack over
