@@ -429,3 +429,25 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The stitch stops with ``FLW-1302`` in that case, and the floorplan check fails a chain
        that ends on a first stage.
      - floorplan check ``scan chains``
+   * - DR-44
+     - The placement stage's repair built the crossbar entries' scan enable as a chain of BUFx5
+       buffers with 50 loads each, on estimated wires. Routed among the entries under the north
+       slices, T21's worst such net carried a 229 ps edge at its driver to 634 ps at its far
+       flip-flops, and 126 pins ended over the 320 ps limit after the ECO stage, which mended
+       transitions on port nets only.
+     - high
+     - The top's ECO stage ends with a step of its own (``flow/gru_top/eco_slew.tcl``): each
+       net with a pin within 10% of the limit is cut into groups of at most 12 loads with a
+       buffer each, or buffered at its driver, and the touched nets are routed again.
+     - sign-off ``electrical`` on the top from the ``make signoff`` run
+   * - DR-45
+     - The func SDC's setup cut on the scan inputs (DR-35) makes each ``scan_in`` an
+       asynchronous input to sign-off's crossings check, which sees the slices' ``scan_in``
+       pins through their timing views as captured by ``clk``: T21's sign-off found 32
+       unlisted crossings, ``scan_in[i]`` to ``u_slice_*.scan_in[i]``.
+     - medium
+     - ``signoff/gru_top.toml`` lists them in mode ``func`` under scheme ``other``, with the
+       reason that ``scan_en`` is held at 0 there, so no value at ``scan_in`` is captured.
+       Sign-off prints the entry as not verified; ``make scan-func-check`` is the evidence.
+     - sign-off ``crossings`` (passed with the entry on T21, ``--only crossings``),
+       ``make scan-func-check``

@@ -32,6 +32,16 @@ reason = "the state register is reset to START and every transition names one of
 # captured and scan_out is read only while shifting, so the func SDC cuts their setup and keeps
 # their hold check. Mode shift times them against the entry below.
 
+# The func SDC's setup cut makes each scan_in an asynchronous input to the crossings check,
+# which sees the slices' scan_in pins through their timing views as captured by clk (T21's
+# sign-off: 32 unlisted crossings, scan_in[i] to u_slice_*.scan_in[i]).
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_ne.scan_in", "u_slice_nw.scan_in", "u_slice_se.scan_in", "u_slice_sw.scan_in"]
+modes = ["func"]
+reason = "in mode func scan_en is held at 0, so the first scan flip-flop of each slice chain takes its D input and a value at scan_in is never captured; make scan-func-check drives every scan_in at 0 and at random in mode func on the final netlists and finds every flip-flop, SRAM word and output alike"
+
 # Mode shift: no port is given less outside delay than the tightest budget of mode func
 [[timing.port]]
 name = "*"

@@ -120,7 +120,7 @@ export MAX_ROUTING_LAYER = M7
 # paths. Set ECO=0 to leave them out.
 ECO ?= 1
 ifeq ($(ECO),1)
-export PRE_FILLCELL_TCL = flow/scripts/eco.tcl
+export PRE_FILLCELL_TCL = flow/gru_top/eco_stage.tcl
 endif
 export ECO_SDC = $(TOP_SDC)
 export ECO_SETUP_MARGIN = 5
@@ -156,6 +156,16 @@ export ECO_PORT_SETUP_MARGIN = 20
 export ECO_PORT_INPUT_FRACTION = 0.1
 export ECO_NEIGHBOUR = 0
 export ECO_UNROUTE_PINS = beat_count[4]$$_SDFF_PP0_/SE
+# Transition buffers after the stage above (flow/gru_top/eco_slew.tcl): T21
+# left 126 pins over the 320 ps limit after it, 113 of them scan enable pins
+# of crossbar entries on placement buffer trees of 50 loads whose routed wires
+# slowed the edge (634 ps at worst). Nets with a pin over the limit less the
+# margin are cut into groups of at most ECO_SLEW_FANOUT loads, each with a
+# buffer, or buffered at the driver where they have fewer loads.
+export ECO_SLEW_BUFFERS = 1
+export ECO_SLEW_BUFFER_MARGIN = 10
+export ECO_SLEW_FANOUT = 12
+export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_R
 
 # Final report. The platform gives M8 and M9 no resistance, which stops the
 # drop analysis, so they get the extraction rules' figures.
@@ -170,5 +180,5 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_stitch.tcl $(SCAN_TAILS_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/scripts/scan_restitch.tcl
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) flow/scripts/eco.tcl flow/gru_top/eco_slew.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)
