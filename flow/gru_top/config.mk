@@ -166,6 +166,11 @@ export ECO_SLEW_BUFFERS = 1
 export ECO_SLEW_BUFFER_MARGIN = 10
 export ECO_SLEW_FANOUT = 12
 export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_R
+# Ahead of those, the slice clock trim (flow/gru_top/eco_clock.tcl) swaps a
+# slice copy's own clock buffers between LVT and RVT where its routed clock
+# offset lies within ECO_CLOCK_GUARD (4 ps by default) of the specification's
+# limit (T21: u_slice_se -21.0 ps at SS against 20). ECO_CLOCK_TRIM = 0 leaves
+# it out.
 
 # Final report. The platform gives M8 and M9 no resistance, which stops the
 # drop analysis, so they get the extraction rules' figures.
@@ -180,5 +185,5 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_stitch.tcl $(SCAN_TAILS_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/scripts/scan_restitch.tcl
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) flow/scripts/eco.tcl flow/gru_top/eco_slew.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) flow/scripts/eco.tcl flow/gru_top/eco_slew.tcl flow/gru_top/eco_clock.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

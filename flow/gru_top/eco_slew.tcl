@@ -24,6 +24,10 @@
 # buffers. The new buffers are legalized with every other cell locked, the
 # nets that they touch lose their wires and are routed again.
 
+# The slice clock trim comes first: it swaps clock buffers between flavours of
+# one footprint, which moves no wire
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+
 if {![info exists ::env(ECO_SLEW_BUFFERS)] || !$::env(ECO_SLEW_BUFFERS)} {
     return
 }
