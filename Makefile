@@ -111,8 +111,11 @@ handoff:
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
 # the project's own checks
+# RELEASE=1 applies the release bars of the sign-off command at both levels
+RELEASE ?= 0
+
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # Layout pictures of the routed slice and of the placed and routed top
 picture:

@@ -48,10 +48,15 @@ slice-final: slice-route
 # The views are written again only when the layout or their script changes,
 # since the top's stages are redone whenever the slice views change. The
 # flow merges the GDS again on every call, so the rule follows the database.
+# The GDS beside the views is then the one just merged, byte for byte, since
+# the slice's sign-off judges that file and the top's levels check compares
+# them (T21's sign-off failed it on a copy from an earlier merge). No top
+# stage names the slice GDS as an input; the top's merge reads it.
 SLICE_VIEW_CORNERS = slow fast typical
 
 slice-views: slice-final
 	$(MAKE) --no-print-directory $(SLICE_VIEWS)/gru_slice.gds
+	cmp -s $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/gru_slice.gds || cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/gru_slice.gds
 
 $(SLICE_VIEWS)/gru_slice.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_ROOT)/flow/scripts/write_views.tcl \
 		$(SLICE_ROOT)/flow/scripts/scan_lengths.tcl $(SLICE_ROOT)/constraints/gru_slice_func.sdc

@@ -15,6 +15,13 @@ top_threads=12
 slice_jobs=3
 top_jobs=8
 
+# SIGNOFF_RELEASE=1 (make signoff RELEASE=1) applies the release bars at both
+# levels, where an open item fails
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release=(--release)
+fi
+
 # Run one step, logging to build/signoff_steps/NAME.log, and note its result
 # and wall time in NAME.status and times.csv
 step() {
@@ -47,7 +54,7 @@ step() {
 signoff_level() {
     local level=$1
     local jobs=$2
-    signoff run "signoff/$level.toml" -j "$jobs" --record --out "build/signoff/$level" || return 1
+    signoff run "signoff/$level.toml" -j "$jobs" --record "${release[@]}" --out "build/signoff/$level" || return 1
     local verdict
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json") || return 1
     echo "signoff_level: $level $verdict"
@@ -62,7 +69,7 @@ signoff_level() {
 # the inputs of this run, again after each step
 scripts/input_stamps.sh restore
 scripts/input_stamps.sh record
-echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')" | tee "$steps/commit.txt"
+echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')${release[*]:+, with the release bars}" | tee "$steps/commit.txt"
 
 # Slice to GDS and views. The top's tree is built against these views.
 if step slice_views make slice-views SLICE_THREADS=$slice_threads; then

@@ -1,6 +1,10 @@
 include = "signoff/gru_top.limits.toml"
 design = "designs/gru_top.json"
 
+# The timing audit took 58 min on T17 and passed its 60 min time-out on T21
+# with the ECO stage beside it, so every time-out is six times the tool's own
+patience = 6
+
 [files]
 synth = "build/gru_top/results/asap7/gru_top/base/1_2_yosys.v"
 odb = "build/gru_top/results/asap7/gru_top/base/6_final.odb"
