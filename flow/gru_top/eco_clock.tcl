@@ -137,7 +137,7 @@ foreach pin [all_registers -clock_pins] {
 if {!$eco_clock_count} {
     utl::error FLW 1442 "No register has a clk arrival for the slice clock trim."
 }
-set eco_clock_means [dict map {corner sum} $eco_clock_sums {expr {$sum / $eco_clock_count}}]
+set ::eco_clock_means [dict map {corner sum} $eco_clock_sums {expr {$sum / $eco_clock_count}}]
 
 # A copy's offset by corner (ps)
 proc eco_clock_offsets {copy} {
