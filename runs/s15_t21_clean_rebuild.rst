@@ -293,24 +293,96 @@ rounds from 792), and the stage took 1 h 4 min 47 s:
 
 The 126 pins over the transition limit are still there after the stage.
 
-Not run yet
------------
+T21's checks
+------------
 
 The top's finish and views ended at 05:40 (``top_views`` step, 3 h 18 min from the third
-start). Two of the top's own checks then ran on T21's final database and netlists:
+start). ``make signoff`` was started a fourth time at commit cbe00ad (06:10): the slice's
+stages and the top's were up to date, so it merged both GDS files again, wrote the views
+again and ran every sign-off and own check on S15 and T21.
 
 ::
 
     PASS scan chains: 41 of 41 chains to scan_out[i], 10310 of 10310 scan flip-flops on them
     PASS scan chain balance: 40 clk chains of 620 to 621 flip-flops, mean 621.0; longest at most 1% over the mean
-    scan_shift: chain 39: pass, pattern out after 621 clocks
     scan_shift: 41 chains passed, 0 failed
+    flat timing: func  slow  setup     19.5 ps  hold     26.9 ps  unannotated   0  open 2410  unclocked   0  PASS
+    flat timing: func  fast  setup    246.0 ps  hold      6.9 ps  unannotated   0  open 2410  unclocked   0  PASS
+    flat timing: shift slow  setup    622.7 ps  hold     26.9 ps  unannotated   0  open 2410  unclocked   0  PASS
+    flat timing: shift fast  setup    809.0 ps  hold      7.8 ps  unannotated   0  open 2410  unclocked   0  PASS
+    FAIL slice clock offset slow u_slice_se: -21.0 ps from the mean of the top's 9958 registers (limit 20.0 ps either way), registers at 620.0 ps (pin 320.1 ps and insertion 299.9 ps by its view)
 
-So the ``floorplan_top`` row leaves ``signoff/pending``. At the end of this session the top's
-sign-off, ``scan-func-check``, flat timing, the slice clock offset and targets on the routed
-top, the four-state and latency checks, the IR split, the scan chain map of the final top and
-the hand-off views had not finished. The figures of the findings marked "see T21" stay open
-until then, and the block is not signed off from this run.
+S15's sign-off passed again (SIGNOFF PASS, 28 checks). ``scan-func-check``, ``xcheck`` and
+``latency-check`` passed. Flat timing across both levels now passes in every mode and corner
+(finding 1; T17 with S14 read -14.4 ps). Its worst setup path lies inside the slices' bank 1
+adders, and its worst hold path at the return port inputs of the spine.
+
+The slice clock offsets (finding 2) moved from +36.9 to +46.6 ps (SS) and +30.8 to +37.2 ps
+(FF) on T17 to -9.8 to -21.0 ps (SS) and -2.9 to +4.4 ps (FF) on T21: the tree's aim at
+-22 ps (SS) came out 1 to 12 ps early after routing, and ``u_slice_se`` ended 1.0 ps past
+the 20 ps limit.
+
+T21's sign-off (``signoff run --record``, 8 jobs) read SIGNOFF FAIL, 22 passed:
+
+::
+
+    FAIL  crossings    7 of 8 items passed, 108 s
+            fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_slice_sw.scan_in[7] (clk).
+    FAIL  electrical   7 of 13 items passed, 572 s
+            fail slew/func/SS: 126 pins over; worst u_return_xbar.g_slice[3].g_entry[0].stored[122]$_DFF_P_/SE 0.634 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 5688 s
+    ERROR sdc          0 of 1 items passed, 4250 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gru_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL gru_top (not signed off): 22 passed; failed: crossings, clocks, electrical, sdc, constrained, exceptions, levels
+
+Its slack check passed: setup +38.6 ps (SS, spine, ``u_return_xbar.g_port[0].count[1]`` to a
+crossbar entry gate), hold +8.5 ps (FF, ``ret1_beat[165]``), the ECO stage's own figures
+(+38.6 and +9.0 ps) within 0.5 ps (finding 6). The misses, each to its cause:
+
+- Electrical: the 126 pins that the flow had found (above). Sign-off judges the scan
+  enable pins although ``scan_en`` is held constant in both modes.
+- Crossings: the func SDC's setup cut from ``scan_in`` (finding 3) makes each scan input
+  asynchronous to the check, which sees the slices' ``scan_in`` pins as captured through
+  their timing views. Listed in ``signoff/gru_top.toml`` under scheme ``other`` in mode
+  ``func``, with ``make scan-func-check`` as the evidence (DR-45); ``signoff run --only
+  crossings`` on T21 then passed, 9 of 9 items.
+- Levels: the flow merges the slice GDS again on every call, so S15's sign-off judged the
+  merge of 06:11 while the top read the copy beside the views from 00:46. Without the match
+  the top also counted no slice power (8.7 mW against T17's 122.8 mW). The slice-views target
+  now copies the merged file beside the views whenever the bytes differ (commit 88dc35b).
+- clocks, sdc, constrained and exceptions: one timing audit session that passed its 60 min
+  time-out; on T17 it took 58 min alone, here the ECO trial below ran beside it on 12
+  threads. The top's configuration now sets ``patience = 6``.
+
+T22: the ECO stage again, with a slice clock trim and transition buffers
+-------------------------------------------------------------------------
+
+Two steps follow ``flow/scripts/eco.tcl`` in the top's filler-stage hook
+(``flow/gru_top/eco_stage.tcl``), so that ``eco.tcl``, which the slice's stage runs too,
+stays byte for byte as S15 used it (a change would rebuild the slice and, through its views,
+the whole top):
+
+- ``flow/gru_top/eco_clock.tcl`` measures each slice copy's offset as
+  ``check-targets-top`` does and swaps the copy's own branch buffers between LVT and RVT,
+  nearest the pin first, while it lies within 4 ps of the limit. In a scratch session on
+  T21's final database one swap on each south copy took ``u_slice_se`` from -21.0 to
+  -13.7 ps and ``u_slice_sw`` from -18.9 to -11.5 ps at SS, the pins' worst setup and hold
+  slack rising with it.
+- ``flow/gru_top/eco_slew.tcl`` cuts each net with a pin within 10% of the 320 ps limit into
+  groups of at most 12 loads, each with a BUFx6f buffer at its centre, or buffers a smaller
+  net at its driver, and routes the touched nets again. Its search and buffer insertion, run
+  in a scratch session on T21's final database and extraction (without the route), made 81
+  groups: six scan enable nets of 49 or 50 loads (five groups each), five nets of 88 to 96
+  loads (eight groups each; setup at their loads 233 ps or more) and eleven nets of one to
+  four loads.
+
+The stage ran in a scratch copy of T21's build folder (``/var/cache/gru/scratch/t22``) on 12
+threads, as ``make signoff`` runs it, from T21's routed database. Its first start was
+killed by the kernel for memory 50 min in (the router held 24.7 GB beside T21's sign-off);
+the second ran with the sign-off's processes marked first for the kernel to stop.
 
 CI
 --

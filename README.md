@@ -17,8 +17,8 @@ the south edge and writeback on the north.*
 ## Targets
 
 Figures come from the runs named; runs/runs.csv gives each run's commit. S15 is the slice of
-the `make signoff` run of commit 3d57a91. T17 is the top of record until that run's top, T21,
-is signed off.
+the `make signoff` run of commit 3d57a91, checked again at cbe00ad. T21 is that run's top,
+routed and checked at cbe00ad but not signed off; T17 is the last top that read SIGNOFF PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,8 +26,8 @@ is signed off.
 | hold, slice (sign-off, every corner) | slack >= 0 | +6.1 ps at FF | S15 |
 | setup at SS, top (sign-off) | slack >= 0 | +5.7 ps at `scan_out[21]`; +27.3 ps under the current func constraints (timing checks only) | T17 |
 | hold, top (sign-off) | slack >= 0 | +1.7 ps at FF | T17 |
-| flat timing, both levels, every mode and corner | no miss | passes under the current constraints (func SS +19.9 ps, hold +7.9 ps) | T17 with S14 |
-| slice clock offset from the spine | 20 ps SS, 15 ps FF | +36.9 to +46.6 ps SS, +30.8 to +37.2 ps FF (fails) | T17 |
+| flat timing, both levels, every mode and corner | no miss | passes (func SS setup +19.5 ps, func FF hold +6.9 ps) | T21 with S15 |
+| slice clock offset from the spine | 20 ps SS, 15 ps FF | -9.8 to -21.0 ps SS, -2.9 to +4.4 ps FF (fails by 1.0 ps; T17: +36.9 to +46.6 ps) | T21 |
 | scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245, fails) | T21 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 | `make latency-check` |
@@ -47,23 +47,24 @@ is signed off.
 
 ## Status
 
-- The slice is signed off from the rebuild: S15 reads SIGNOFF PASS (28 checks, `--record`),
-  and its floorplan, scan and targets checks pass.
-- The top's rebuild T21 is in progress in the same `make signoff` run. Its tree stage left the
-  slices 6.8 ps early (SS) and 6.4 ps late (FF) against the aim on the placement estimate. Its
-  global route stopped the run twice (EST-0005 after an incremental route that ended
-  congested); the hook now routes the whole design again there, which left 10 gcells over by
-  13 tracks beside the rows under the south-west slice. Detailed routing ended clean in 7
-  rounds, and so did the ECO stage's router: in the flow T21 reads setup +38.6 ps and hold
-  +9.0 ps, but 126 pins over the transition limit on slow routed scan enable nets under the
-  north slices' beat pins, which the stage does not mend. Its sign-off had not finished at
-  the end of this session. A later `make signoff` on this build/ resumes from the
-  top's last finished stage.
-- T17 reads SIGNOFF PASS, but fails two checks added since: the chain balance, which T21
-  passes, and the slice clock offset (`targets_top` in `signoff/pending`), not yet measured on
-  T21. T21's final netlist shifts through all 41 chains (`make scan-check-top`).
-- The block is not yet signed off as a whole: that needs T21's sign-off and every own check
-  from the one `make signoff` run. runs/s15_t21_clean_rebuild.rst records the run so far.
+- The slice is signed off from the rebuild: S15 reads SIGNOFF PASS (28 checks, `--record`,
+  again at commit cbe00ad), and its floorplan, scan and targets checks pass.
+- The top's rebuild T21 (the same `make signoff` run) was routed and checked, and missed
+  sign-off: 126 pins over the 320 ps transition limit on scan enable nets of 50 loads among
+  the crossbar entries, 32 func-mode scan inputs into the slices unlisted as crossings, the
+  levels check (the slice GDS copy beside the views came from an earlier merge than the one
+  S15's sign-off judged), and a timing audit that passed its time-out beside an ECO run.
+  Its slack passed (setup +38.6 ps, hold +8.5 ps), and so did flat timing across both levels
+  in every mode and corner (func SS +19.5 ps, FF hold +6.9 ps), the scan shift through all
+  41 chains and the four-state and latency checks. One slice copy's clock offset missed its
+  limit by 1.0 ps (-21.0 ps at SS against 20).
+- Each miss is fixed at its cause (runs/s15_t21_clean_rebuild.rst, DR-44 and DR-45): the
+  top's ECO stage now trims the slice copies' clock branches and buffers slow nets after
+  `flow/scripts/eco.tcl`, the scan inputs are listed as crossings with their reason, the
+  slice GDS beside the views follows the merged file, and the top's time-outs are longer.
+  T22, T21's routed database through that ECO stage, is being built; its sign-off decides
+  whether the block closes.
+- `signoff/pending` is empty.
 - The slice port budget was revised once, from T13's flat timing; each port's worst slack over
   the four copies before and after is tabled in runs/s11_s12_slice_budget.rst.
 - Mutant survivors and the one uncovered top branch are listed with their reasons in
