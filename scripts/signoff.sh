@@ -8,12 +8,16 @@ mkdir -p "$steps"
 rm -f "$steps"/*.status
 
 # Thread counts are fixed, since a stage repeats exactly only at the same
-# count. The slice's sign-off and checks (3 jobs) run beside the top's build
-# (12 threads), and the top's sign-off (8 jobs) beside its own checks.
+# count. The slice's sign-off and checks run beside the top's build (12
+# threads), and the top's sign-off beside its own checks. The sign-off jobs
+# were 3 and 8 up to T21; with both levels routed, the top's build is its
+# finish and views, mostly single-threaded, so the slice's sign-off takes 8
+# jobs there, and the top's sign-off 12, whose time-out the audit of 58 min
+# on 8 jobs (T17) came near.
 slice_threads=8
 top_threads=12
-slice_jobs=3
-top_jobs=8
+slice_jobs=8
+top_jobs=12
 
 # SIGNOFF_RELEASE=1 (make signoff RELEASE=1) applies the release bars at both
 # levels, where an open item fails

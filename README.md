@@ -87,7 +87,8 @@ Icarus Verilog 13 and Python 3.
 | `make picture` | the layout pictures in doc/images |
 
 `make signoff` runs the slice (8 threads), then the top (12 threads) beside the slice's
-sign-off and checks, then the top's sign-off (8 jobs) beside the top's checks. A stopped run
+sign-off (8 jobs) and checks, then the top's sign-off (12 jobs) beside the top's checks;
+`make signoff RELEASE=1` applies the release bars at both levels. A stopped run
 resumes: build/input_stamps.txt notes each input's content with its date, a fresh checkout
 gets those dates back, and only stages behind a changed input run again. The slice took
 2 h 20 min from RTL to its views in S15.
