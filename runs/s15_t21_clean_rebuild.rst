@@ -384,6 +384,35 @@ threads, as ``make signoff`` runs it, from T21's routed database. Its first star
 killed by the kernel for memory 50 min in (the router held 24.7 GB beside T21's sign-off);
 the second ran with the sign-off's processes marked first for the kernel to stop.
 
+The stage (``make`` target ``do-5_3_fillcell`` in the scratch folder, commit 92dd5b7's
+hooks, 12 threads) repeated T21's ECO exactly up to its route (28 swaps, 4 port buffers, 621
+hold buffers, router 1,484, 442, 415, 8, 3, 3, 0 violations, setup +38.6 ps and hold +9.0
+ps after it), then:
+
+::
+
+    [INFO FLW-1444] Slice clock offset of u_slice_se: slow -21.0 ps, fast -7.7 ps.
+    [INFO FLW-1446] clkbuf_slice_u_slice_se to BUFx12_ASAP7_75t_R: u_slice_se at slow -13.7 ps, fast -5.2 ps, pins' setup 50.6 ps (43.7 before), hold 28.5 ps (26.2 before).
+    [INFO FLW-1444] Slice clock offset of u_slice_sw: slow -18.9 ps, fast -6.4 ps.
+    [INFO FLW-1446] clkbuf_slice_u_slice_sw to BUFx12_ASAP7_75t_R: u_slice_sw at slow -11.5 ps, fast -3.9 ps, pins' setup 52.6 ps (45.7 before), hold 26.4 ps (24.1 before).
+    [INFO FLW-1448] 2 slice clock buffers swapped.
+    [INFO FLW-1429] 81 buffers inserted for transition.
+    [INFO FLW-1414] 103 nets touched, 22 of them lost their wires.
+    [INFO FLW-1417] After the transition buffers, worst max slack 42.3 ps at u_return_xbar.g_slice[1].g_entry[0].u_entry_gate.u_icg/ENA.
+    [INFO FLW-1417] After the transition buffers, worst min slack 3.7 ps at u_return_xbar.g_slice[3].g_entry[1].stored[363]$_DFF_P_/SI.
+
+The second route took 1,087, 155, 83, 2, 0 violations, and the stage's own check found no pin
+over the transition or capacitance limit afterwards. The stage took 2 h 5 min (7,501 s; T21's
+ECO 1 h 5 min), at a peak of 25.5 GB. Its FF offsets read about 4.8 ps lower than
+``check-targets-top`` reads on the same database (-7.7 against -2.9 ps for ``u_slice_se``);
+the SS figures agree to 0.1 ps. The difference was not traced. Hold fell from +9.0 to +3.7 ps
+at a scan input in the crossbar, where the new buffers' routes moved wires; it stays positive
+in the flow, under the stage's 10 ps hold margin.
+
+The stage's results (``5_3_fillcell.odb``, its logs, reports and extraction) were copied into
+``build/`` and ``make signoff RELEASE=1`` was started at commit e930967, which resumed the top
+from its filler stage's copy (T22).
+
 CI
 --
 
