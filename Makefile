@@ -111,7 +111,8 @@ handoff:
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
 # the project's own checks
-# RELEASE=1 applies the release bars of the sign-off command at both levels
+# RELEASE=1 applies the release bars of the sign-off command at both levels, in
+# place of writing the record, against the committed runs/signoff.csv
 RELEASE ?= 0
 
 signoff:

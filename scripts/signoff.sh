@@ -19,9 +19,12 @@ top_threads=12
 slice_jobs=8
 top_jobs=12
 
+# A run writes each level's figures to runs/signoff.csv (--record).
 # SIGNOFF_RELEASE=1 (make signoff RELEASE=1) applies the release bars at both
-# levels, where an open item fails
-release=()
+# levels instead, where an open item fails and the figures are compared with
+# that record, so a release run follows a recorded one whose runs/signoff.csv
+# is committed (the command refuses both in one run).
+release=(--record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
     release=(--release)
 fi
@@ -58,7 +61,7 @@ step() {
 signoff_level() {
     local level=$1
     local jobs=$2
-    signoff run "signoff/$level.toml" -j "$jobs" --record "${release[@]}" --out "build/signoff/$level" || return 1
+    signoff run "signoff/$level.toml" -j "$jobs" "${release[@]}" --out "build/signoff/$level" || return 1
     local verdict
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$level/report.json") || return 1
     echo "signoff_level: $level $verdict"
@@ -73,7 +76,7 @@ signoff_level() {
 # the inputs of this run, again after each step
 scripts/input_stamps.sh restore
 scripts/input_stamps.sh record
-echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')${release[*]:+, with the release bars}" | tee "$steps/commit.txt"
+echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')$([ "${release[*]}" = --release ] && echo ', with the release bars')" | tee "$steps/commit.txt"
 
 # Slice to GDS and views. The top's tree is built against these views.
 if step slice_views make slice-views SLICE_THREADS=$slice_threads; then
