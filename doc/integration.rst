@@ -2,13 +2,14 @@ Integration
 ===========
 
 ``gru_top`` is placed on the chip as a hard macro of 314.000 um x 364.920 um in ASAP7 (run
-T17). It holds the spine and four copies of the ``gru_slice`` partition, routes its signals on
+T22). It holds the spine and four copies of the ``gru_slice`` partition, routes its signals on
 M2 to M7 and carries its own power mesh on M8 and M9. The behaviour at the ports and in the
 registers is specified in ``interface.rst``.
 
-The slice of record is S15, which the current ``make signoff`` run built and signed off. The
-top of that run, T21, is still being routed, so the top of record is T17, built on the slice
-S14. The records of these runs are in ``runs/``.
+The slice of record is S15 and the top of record T22, both from the ``make signoff`` run of
+commit 0beddf4: S15 was built from RTL in that run's first start, and T22 is its top (T21's
+route) through the top's ECO stage of commit 92dd5b7. The records of these runs are in
+``runs/``.
 
 Hand-off views
 --------------
@@ -49,10 +50,8 @@ the checkout had uncommitted changes. It also names the ``make signoff`` run tha
 layouts (or says that they did not come from one), carries the SPEF note above and ends with
 a SHA-1 checksum of every view. Compare the checksums when you take the views over.
 
-No hand-off set exists yet from a run in which both levels are signed off. T21 has no final
-database or views, so ``make handoff`` on the current build stops when it copies the top's
-views. T17 has views, but its layout came from an ECO stage run by hand on T13's route, and
-``make`` cannot rebuild it.
+The hand-off set of record is the one that ``make signoff`` wrote at commit 0beddf4 from S15
+and T22 (its ``handoff`` step).
 
 Ports and budgets
 -----------------
@@ -138,7 +137,7 @@ balance at the chip level:
 =============== ====== ============ ============ ============
 level           run    slow         typical      fast
 =============== ====== ============ ============ ============
-``gru_top``     T17    570.4 ps     432.4 ps     353.4 ps
+``gru_top``     T22    589.0 ps     445.0 ps     362.7 ps
 ``gru_slice``   S15    299.9 ps     224.4 ps     181.9 ps
 =============== ====== ============ ============ ============
 
@@ -154,9 +153,10 @@ at T13's tree stage, so the tree aims 22 ps early at SS and 19 ps early at FF.
 The slice clock offset is a copy's mean register arrival less the mean arrival at the spine's
 registers on the routed top. In every copy it must stay within 20 ps at SS and 15 ps at FF
 either way, and ``make check-targets-top`` checks it. T17 reads +36.9 to +46.6 ps at SS and
-+30.8 to +37.2 ps at FF and fails in all eight copies and corners. T21's tree stage left the
-slices 6.8 ps early (SS) and 6.4 ps late (FF) against the aim on the placement estimate. Its
-routed offset has not been measured yet.
++30.8 to +37.2 ps at FF and fails in all eight copies and corners. T21, routed, read -9.8 to
+-21.0 ps at SS, one copy 1.0 ps past the limit, so the top's ECO stage trims the copies'
+branches on the routed database (``flow/gru_top/eco_clock.tcl``: one BUFx12 of each south
+copy's branch from LVT to RVT). T22 reads -11.0 to -14.0 ps at SS and -0.6 to +3.6 ps at FF.
 
 Resets
 ------
@@ -194,15 +194,14 @@ The unit has 41 scan chains of ``SDFH`` flip-flops, chain n from ``scan_in[n]`` 
 2 ``u_slice_se``, 3 ``u_slice_ne``), bits 39:32 are the spine's own ``clk`` chains and bit 40
 is the ``pclk`` chain. Each slice chain runs through its slice (465 flip-flops in S15) and
 continues through a tail of about 156 spine flip-flops, so that every ``clk`` chain comes
-out at one length. In T21's tree stage the 40 ``clk`` chains hold 620 to 621 flip-flops and
-the ``pclk`` chain 352. T17 has no tails, so its slice chains hold 465 and its spine chains
+out at one length. In T22 the 40 ``clk`` chains hold 620 to 621 flip-flops and the ``pclk``
+chain 352. T17 has no tails, so its slice chains hold 465 and its spine chains
 1,244 to 1,245.
 
 ``scan_chains.rst`` lists every chain with its clock, the slice pin it passes, its length,
 its first and last flip-flop at the top and whether a bit arrives at ``scan_out`` inverted.
 ``make scan-map`` writes it from a top database, by default the final one. The current copy
-comes from T21's tree stage, whose chains the later stages keep, and must be written again
-from T21's final database. The command stops without writing where a chain is broken, for
+comes from T22's final database (the ``scan_map`` step of ``make signoff``). The command stops without writing where a chain is broken, for
 example where a slice chain has no tail, as in T17.
 
 =========== ======================================= =====================================
@@ -252,11 +251,11 @@ mW for the 16). At the top each slice draws the power of its own sign-off run.
 level      run    VDD                  VSS                  limit
 ========== ====== ==================== ==================== =======
 slice      S15    0.60% (4.18 mV)      0.44% (3.06 mV)      1%
-top        T17    0.73% (5.10 mV)      0.67% (4.72 mV)      2%
+top        T22    0.65% (4.53 mV)      0.56% (3.91 mV)      2%
 ========== ====== ==================== ==================== =======
 
-Together the worst rails of S15 and T17 come to 1.33% (``make check-ir-split``). T21's drop
-has not been computed yet. Your chip-level drop adds to these figures.
+Together the worst rails of S15 and T22 come to 1.25% (``make check-ir-split``). Your
+chip-level drop adds to these figures.
 
 Slice port budget
 -----------------
@@ -274,36 +273,38 @@ corners (``make flat-timing``). Before is T13's top with S10's slice, after is T
 S12's slice, and the last column is for the final run.
 
 =================== === ====== ====== ====== ====== =================
-port                dir setup  setup  hold   hold   T21 (final run)
+port                dir setup  setup  hold   hold   T22 setup / hold
                         before after  before after
 =================== === ====== ====== ====== ====== =================
-beat_data           in  267.0  251.9  36.6   32.4   not yet run
-beat_ready          out 510.2  530.2  133.1  124.9  not yet run
-beat_valid          in  697.5  716.9  44.7   36.9   not yet run
-control_clear_error in  699.3  711.9  160.5  120.2  not yet run
-control_drain       in  665.9  693.9  164.9  114.7  not yet run
-dense_in_data       in  226.9  88.8   -0.5   -4.0   not yet run
-dense_in_valid      in  59.3   47.6   3.6    22.4   not yet run
-dense_out_data      out 413.1  389.3  35.6   47.9   not yet run
-dense_out_valid     out 429.0  532.7  145.5  91.7   not yet run
-drain_credit        in  628.9  663.7  43.8   31.8   not yet run
-drain_data          out 647.9  606.7  26.7   40.1   not yet run
-drain_valid         out 514.6  533.9  52.6   45.1   not yet run
-drain_word          out 636.6  649.4  40.3   31.1   not yet run
-rst_n               in  594.8  606.4  74.5   71.4   not yet run
-scan_in             in  6.8    12.2   67.6   47.4   not yet run
-scan_out            out 31.8   6.9    100.8  125.9  not yet run
-status_busy         out                             not yet run
-status_drain_done   out 767.2  779.8  51.7   47.7   not yet run
-status_drop         out 830.2  854.1  82.7   72.9   not yet run
-status_error        out 834.3  852.8  60.2   52.7   not yet run
-status_ready        out 741.3  749.4  60.9   59.6   not yet run
+beat_data           in  267.0  251.9  36.6   32.4   213.7 / 57.1
+beat_ready          out 510.2  530.2  133.1  124.9  517.7 / 101.0
+beat_valid          in  697.5  716.9  44.7   36.9   670.0 / 152.2
+control_clear_error in  699.3  711.9  160.5  120.2  590.4 / 97.7
+control_drain       in  665.9  693.9  164.9  114.7  631.4 / 168.5
+dense_in_data       in  226.9  88.8   -0.5   -4.0   107.2 / 18.5
+dense_in_valid      in  59.3   47.6   3.6    22.4   46.7 / 29.3
+dense_out_data      out 413.1  389.3  35.6   47.9   420.4 / 45.5
+dense_out_valid     out 429.0  532.7  145.5  91.7   563.5 / 89.6
+drain_credit        in  628.9  663.7  43.8   31.8   654.8 / 76.5
+drain_data          out 647.9  606.7  26.7   40.1   677.0 / 20.0
+drain_valid         out 514.6  533.9  52.6   45.1   527.6 / 29.1
+drain_word          out 636.6  649.4  40.3   31.1   770.6 / 24.6
+rst_n               in  594.8  606.4  74.5   71.4   783.6 / 69.9
+scan_in             in  6.8    12.2   67.6   47.4   4420.2 / 59.6
+scan_out            out 31.8   6.9    100.8  125.9  855.6 / 9.5
+status_busy         out                             no timed path
+status_drain_done   out 767.2  779.8  51.7   47.7   864.1 / 17.0
+status_drop         out 830.2  854.1  82.7   72.9   891.7 / 39.4
+status_error        out 834.3  852.8  60.2   52.7   993.1 / 15.2
+status_ready        out 741.3  749.4  60.9   59.6   781.5 / 61.2
 =================== === ====== ====== ====== ====== =================
 
-``status_busy`` is left open at the top and has no timed path. The revision did not cure the
+``status_busy`` is left open at the top and has no timed path. The scan ports' setup in the
+T22 column comes from mode ``shift`` alone, since the ``func`` constraints now cut it. The revision did not cure the
 dense inputs' hold. With S12 they read -4.0 ps flat, because the slice's own hold buffers on
-that input were matched by a late clock leaf at its dense stage. Under the current constraints
-flat timing of T17 with S14 passes (setup +19.9 ps at SS in mode ``func``, hold +7.9 ps).
+that input were matched by a late clock leaf at its dense stage. Flat timing of T22 with S15
+passes in every mode and corner (setup +19.5 ps at SS in mode ``func``, inside the slices'
+bank 1 adders; hold +3.7 ps at FF on a scan hop in the crossbar).
 
 Estimates
 ---------
@@ -313,21 +314,17 @@ model is typical only. These figures rest on it and are estimates:
 
 - The slack of every path that starts or ends at a macro, at every corner. Such paths are
   timed with a 10% derate on the macro (218 ps clock to output, 240 ps derated).
-- The power figures (slice 28.58 mW at TT in S15, unit 122.83 mW in T17) and every IR drop
+- The power figures (slice 28.58 mW at TT in S15, unit 122.99 mW in T22) and every IR drop
   above, which take 3 mW for each macro.
 
 What is not signed off
 ----------------------
 
-- The top is not signed off. T21 is still being routed in the current ``make signoff`` run,
-  and neither its sign-off nor the project's own checks on it have run.
-- T17 reads SIGNOFF PASS, but fails two checks added since, which ``signoff/pending`` lists:
-  the slice clock offset (``targets_top``, figures above) and the chain balance
-  (``floorplan_top``, 1,245 flip-flops in the longest ``clk`` chain against a mean of 620.9).
-  Its sign-off timed setup at the scan ports in mode ``func`` (+5.7 ps at ``scan_out[21]``).
-  Under the current constraints its worst setup is +27.3 ps, from the timing checks alone.
-- CI aims at 20 minutes and has not been shown within that. It took 28 min 15 s at commit
-  822071b. Split into three lanes (commit 10e619a) it passed in 25 min 39 s beside the top's
-  build, and it has not been timed on an idle machine.
-- ``scan_chains.rst`` and the T21 column of the slice port table wait for T21's final
-  database.
+Both levels are signed off: S15 and T22 read SIGNOFF PASS in the ``make signoff`` run of
+commit 0beddf4, and every check of the project's own passed in that run. Open items:
+
+- ``signoff run --release`` passes on the slice; it has not been run on the top, so no
+  release is marked.
+- CI took 1,222 s at the landing of commit cbe00ad, 22 s over its aim of 20 minutes.
+- T22's hold slack is +3.7 ps at FF, on a scan hop among the crossbar entries whose wires the
+  transition buffers' route moved (T21: +8.5 ps).

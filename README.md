@@ -8,65 +8,59 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top routed, run T21](doc/images/gru_top_routed.png)
+![gru_top routed, run T22](doc/images/gru_top_routed.png)
 
-*`gru_top` routed (run T21, the rebuild, after its ECO stage; not yet signed off): four slice
-copies, R0 in the west column and MY in the east, the spine up the middle, return ports on
-the south edge and writeback on the north.*
+*`gru_top` routed (run T22, the final database of the `make signoff` run of commit 0beddf4):
+four slice copies, R0 in the west column and MY in the east, the spine up the middle, return
+ports on the south edge and writeback on the north.*
 
 ## Targets
 
-Figures come from the runs named; runs/runs.csv gives each run's commit. S15 is the slice of
-the `make signoff` run of commit 3d57a91, checked again at cbe00ad. T21 is that run's top,
-routed and checked at cbe00ad but not signed off; T17 is the last top that read SIGNOFF PASS.
+Figures come from the `make signoff` run of commit 0beddf4 (build/signoff_steps/times.csv):
+S15 is its slice and T22 its top (T21's route with the top's ECO stage of commit 92dd5b7);
+runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst the record.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, 800 MHz, slice (sign-off) | slack >= 0 | +19.5 ps | S15 |
 | hold, slice (sign-off, every corner) | slack >= 0 | +6.1 ps at FF | S15 |
-| setup at SS, top (sign-off) | slack >= 0 | +5.7 ps at `scan_out[21]`; +27.3 ps under the current func constraints (timing checks only) | T17 |
-| hold, top (sign-off) | slack >= 0 | +1.7 ps at FF | T17 |
-| flat timing, both levels, every mode and corner | no miss | passes (func SS setup +19.5 ps, func FF hold +6.9 ps) | T21 with S15 |
-| slice clock offset from the spine | 20 ps SS, 15 ps FF | -9.8 to -21.0 ps SS, -2.9 to +4.4 ps FF (fails by 1.0 ps; T17: +36.9 to +46.6 ps) | T21 |
-| scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245, fails) | T21 |
+| setup at SS, top (sign-off) | slack >= 0 | +42.3 ps | T22 |
+| hold, top (sign-off, every corner) | slack >= 0 | +3.7 ps at FF | T22 |
+| flat timing, both levels, every mode and corner | no miss | passes (func SS setup +19.5 ps, func FF hold +3.7 ps) | T22 with S15 |
+| slice clock offset from the spine | 20 ps SS, 15 ps FF | -11.0 to -14.0 ps SS, -0.6 to +3.6 ps FF | T22 |
+| transition | 320 ps | no pin over at either level | S15, T22 |
+| scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245) | T22 |
+| scan shift through every chain | every chain | slice 8 of 8, top 41 of 41 | S15, T22 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 | `make latency-check` |
 | cells | about 120,000 (slice 26,000, spine 16,000) | slice 31,359 at synthesis, 35,821 placed | S15 |
-| die area | slice 18,201 um2, top 114,585 um2 | 18,200.7 um2, 114,584.9 um2 | S15, T17 |
+| die area | slice 18,201 um2, top 114,585 um2 | 18,200.7 um2, 114,584.9 um2 | S15, T22 |
 | slice starting utilization | 54% | 54.1% | S15 |
-| channels between slices | at most 12 um | 10.596 um | T17 |
-| SLVT share | at most 35% | slice 22.7%, top 0.0% | S15, T17 |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.60%, top 0.73%, together 1.33% | S15, T17 |
+| channels between slices | at most 12 um | 10.596 um | T22 |
+| SLVT share | at most 35% | slice 22.7%, top 0.0% | S15, T22 |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.60%, top 0.65%, together 1.25% | S15, T22 |
 | port register skew, slice | 62.5 ps | 52.9 ps | S15 |
-| clock pin slew at TT | 60 ps | slice 29.1 ps, top 26.6 ps | S15, T17 |
-| power at TT, workload | (reported) | slice 28.58 mW, unit 122.83 mW | S15, T17 |
-| DRC, LVS, routing, equivalence | clean | clean at both levels | S15, T17 |
-| scan shift through every chain | every chain | slice 8 of 8, top 41 of 41 | S15, T17 |
+| clock pin slew at TT | 60 ps | slice 29.1 ps, top 36.3 ps | S15, T22 |
+| power at TT, workload | (reported) | slice 28.58 mW, unit 122.99 mW | S15, T22 |
+| DRC, LVS, routing, equivalence | clean | clean at both levels | S15, T22 |
 | unknown control outputs after reset | none | none at either level | `make xcheck` |
 
 ## Status
 
-- The slice is signed off from the rebuild: S15 reads SIGNOFF PASS (28 checks, `--record`,
-  again at commit cbe00ad), and its floorplan, scan and targets checks pass.
-- The top's rebuild T21 (the same `make signoff` run) was routed and checked, and missed
-  sign-off: 126 pins over the 320 ps transition limit on scan enable nets of 50 loads among
-  the crossbar entries, 32 func-mode scan inputs into the slices unlisted as crossings, the
-  levels check (the slice GDS copy beside the views came from an earlier merge than the one
-  S15's sign-off judged), and a timing audit that passed its time-out beside an ECO run.
-  Its slack passed (setup +38.6 ps, hold +8.5 ps), and so did flat timing across both levels
-  in every mode and corner (func SS +19.5 ps, FF hold +6.9 ps), the scan shift through all
-  41 chains and the four-state and latency checks. One slice copy's clock offset missed its
-  limit by 1.0 ps (-21.0 ps at SS against 20).
-- Each miss is fixed at its cause (runs/s15_t21_clean_rebuild.rst, DR-44 and DR-45): the
-  top's ECO stage now trims the slice copies' clock branches and buffers slow nets after
-  `flow/scripts/eco.tcl`, the scan inputs are listed as crossings with their reason, the
-  slice GDS beside the views follows the merged file, and the top's time-outs are longer.
-  T22, T21's routed database through that ECO stage, is being built; its sign-off decides
-  whether the block closes.
-- `signoff/pending` is empty.
-- The slice port budget was revised once, from T13's flat timing; each port's worst slack over
-  the four copies before and after is tabled in runs/s11_s12_slice_budget.rst.
+- **Both levels are signed off from one `make signoff` run** (commit 0beddf4): S15 and T22
+  read SIGNOFF PASS (28 and 29 checks, `--record`), and every own check passed: the floorplan,
+  scan shift (8 and 41 chains), func-mode scan, flat timing in every mode and corner, targets
+  (utilization, channels, SLVT share, skew, insertion and the slice clock offset), four-state,
+  latency and IR split checks, and the hand-off. `signoff/pending` is empty.
+- The slice's build ran in that run's first start (commit 3d57a91); the top's stages resumed
+  across four starts, and its ECO stage ran in a scratch copy of the build folder at the
+  hooks of commit 92dd5b7 (unchanged since) and was copied in. The record says why:
+  runs/s15_t21_clean_rebuild.rst.
+- `signoff run --release` passes on the slice (SIGNOFF PASS, 29 checks, against the committed
+  record). It has not been run on the top: release 1.0 is not yet marked.
+- The slice port budget was revised once, from T13's flat timing; doc/integration.rst tables
+  each port's worst slack over the four copies before, after and in T22.
 - Mutant survivors and the one uncovered top branch are listed with their reasons in
   tb/README.rst.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
@@ -93,11 +87,9 @@ resumes: build/input_stamps.txt notes each input's content with its date, a fres
 gets those dates back, and only stages behind a changed input run again. The slice took
 2 h 20 min from RTL to its views in S15.
 
-CI (`.ci/run`) passed in a clean clone of commit 10e619a with an empty HOME ("ci: 10
-passed, 0 failed") in 25 min 39 s, at low priority beside the top's global route on 12
-threads and the slice's sign-off. It has not been timed on an idle machine, so the aim of
-20 minutes is not shown to be met. The slice's global placement (14 min 29 s of it under that
-load) and then the top's synthesis on trial views and its early sign-off set the time.
+CI (`.ci/run`) passed at the landing of commit cbe00ad in 1,222 s (20 min 22 s), on this
+machine from a clean checkout. The aim of 20 minutes is missed by 22 s. The slice's global
+placement, then the top's synthesis on trial views and its early sign-off set the time.
 
 The RTL is in rtl/, the slice port budget in constraints/gru_slice_func.sdc, the flow scripts
 in flow/, and the top-level GDS comes out at build/gru_top/results/asap7/gru_top/base/6_final.gds
