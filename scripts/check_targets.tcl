@@ -93,8 +93,13 @@ if {[catch {
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
   } elseif {[file exists $parasitics]} {
-    puts "Reading parasitics from $parasitics"
-    read_spef $parasitics
+    # Read them for each corner: one read_spef without -corner left the fast
+    # corner's clock arrivals 4.8 ps later on run T22 than in the top's ECO
+    # session, which reads them a corner at a time as sign-off does
+    puts "Reading parasitics from $parasitics for corners $::env(CORNERS)"
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $parasitics
+    }
   } else {
     error "no parasitics: $parasitics does not exist"
   }
