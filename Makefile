@@ -79,10 +79,12 @@ check-floorplan-top-final:
 # the constraints of each mode with their reference registers resolved
 HANDOFF = build/handoff
 
+# The run's scan map step rewrites doc/scan_chains.rst with the run's commit,
+# so that file alone does not count as an uncommitted change here
 handoff:
 	mkdir -p $(HANDOFF)/gru_slice $(HANDOFF)/gru_top
 	{ echo "Hand-off views of Gismondine-GRU"; \
-	  echo "written $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  echo "written $$(date -u +%FT%TZ) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/scan_chains.rst' || echo ' with uncommitted changes')"; \
 	  if [ -f build/signoff_steps/commit.txt ]; then echo "layouts from the make signoff $$(sed 's/^signoff: //' build/signoff_steps/commit.txt)"; \
 	  else echo "layouts from build/, not from a make signoff run"; fi; \
 	  echo "one extraction rule set: each level's SPEF serves the slow, fast and typical corners"; \

@@ -451,3 +451,12 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        Sign-off prints the entry as not verified; ``make scan-func-check`` is the evidence.
      - sign-off ``crossings`` (passed with the entry on T21, ``--only crossings``),
        ``make scan-func-check``
+   * - DR-46
+     - ``scripts/check_targets.tcl`` defined both corners but read the extraction once without
+       ``-corner``, so the fast corner's clock arrivals came out short: T22's FF slice clock
+       offsets read -0.6 to +3.6 ps there, against -1.3 to -5.4 ps with the parasitics read for
+       each corner, as the top's ECO session and sign-off read them.
+     - low
+     - The check reads the extraction once for each corner (commit fcd0851). The FF offsets
+       stay within their 15 ps limit either way; the docs give the new figures.
+     - ``make check-targets-top`` in the release run (runs/release_1_0.rst)

@@ -50,8 +50,11 @@ the checkout had uncommitted changes. It also names the ``make signoff`` run tha
 layouts (or says that they did not come from one), carries the SPEF note above and ends with
 a SHA-1 checksum of every view. Compare the checksums when you take the views over.
 
-The hand-off set of record is the one that ``make signoff`` wrote at commit 0beddf4 from S15
-and T22 (its ``handoff`` step).
+The hand-off set of record is the one that ``make handoff`` writes from the release run
+(``make signoff RELEASE=1`` at commit fcd0851, runs/release_1_0.rst) on S15 and T22. Its
+views are byte for byte those that the 0beddf4 run wrote, except the two GDS files: the flow
+merges each GDS again on every call, and the merge writes its date into the library and
+structure headers, so their checksums change from run to run while the layout does not.
 
 Ports and budgets
 -----------------
@@ -156,7 +159,9 @@ either way, and ``make check-targets-top`` checks it. T17 reads +36.9 to +46.6 p
 +30.8 to +37.2 ps at FF and fails in all eight copies and corners. T21, routed, read -9.8 to
 -21.0 ps at SS, one copy 1.0 ps past the limit, so the top's ECO stage trims the copies'
 branches on the routed database (``flow/gru_top/eco_clock.tcl``: one BUFx12 of each south
-copy's branch from LVT to RVT). T22 reads -11.0 to -14.0 ps at SS and -0.6 to +3.6 ps at FF.
+copy's branch from LVT to RVT). T22 reads -11.0 to -14.0 ps at SS and -1.3 to -5.4 ps at FF
+(release run at fcd0851, runs/release_1_0.rst; the check before fcd0851 read the fast
+corner's parasitics wrongly and gave -0.6 to +3.6 ps).
 
 Resets
 ------
@@ -321,10 +326,9 @@ What is not signed off
 ----------------------
 
 Both levels are signed off: S15 and T22 read SIGNOFF PASS in the ``make signoff`` run of
-commit 0beddf4, and every check of the project's own passed in that run. Open items:
+commit 0beddf4, and again under the release bars (``--release``) in the release run at commit
+fcd0851, where every check of the project's own passed too. Release 1.0 is marked in the
+README. Open items, none of them a miss:
 
-- ``signoff run --release`` passes on the slice; it has not been run on the top, so no
-  release is marked.
-- CI took 1,222 s at the landing of commit cbe00ad, 22 s over its aim of 20 minutes.
 - T22's hold slack is +3.7 ps at FF, on a scan hop among the crossbar entries whose wires the
   transition buffers' route moved (T21: +8.5 ps).

@@ -446,7 +446,9 @@ entry gate), hold +3.7 ps at FF (the scan hop ``u_return_xbar.g_slice[1].g_entry
 to ``u_return_xbar.g_slice[3].g_entry[1].stored[363]``), every transition within the limit,
 the 32 scan-input crossings listed, the slice GDS matched (``levels``) and the slice counted
 in the power (122.99 mW at TT), the timing audit within its time-out (2,151 s on 12 jobs).
-The slice clock offsets read -11.0 to -14.0 ps at SS and -0.6 to +3.6 ps at FF. DRC, LVS and
+The slice clock offsets read -11.0 to -14.0 ps at SS and -0.6 to +3.6 ps at FF (the FF
+figures were misread: with the parasitics read for each corner they are -1.3 to -5.4 ps;
+runs/release_1_0.rst). DRC, LVS and
 routing are clean. Every own check passed, and the hand-off set carries commit 0beddf4.
 
 =================== =========== ============

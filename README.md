@@ -16,9 +16,10 @@ ports on the south edge and writeback on the north.*
 
 ## Targets
 
-Figures come from the `make signoff` run of commit 0beddf4 (build/signoff_steps/times.csv):
-S15 is its slice and T22 its top (T21's route with the top's ECO stage of commit 92dd5b7);
-runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst the record.
+Figures come from the release run, `make signoff RELEASE=1` at commit fcd0851 in a clean
+clone (runs/release_1_0.rst), on the layouts of the `make signoff` run of commit 0beddf4:
+S15 is the slice and T22 the top (T21's route with the top's ECO stage of commit 92dd5b7).
+runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how they were built.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +28,7 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst the rec
 | setup at SS, top (sign-off) | slack >= 0 | +42.3 ps | T22 |
 | hold, top (sign-off, every corner) | slack >= 0 | +3.7 ps at FF | T22 |
 | flat timing, both levels, every mode and corner | no miss | passes (func SS setup +19.5 ps, func FF hold +3.7 ps) | T22 with S15 |
-| slice clock offset from the spine | 20 ps SS, 15 ps FF | -11.0 to -14.0 ps SS, -0.6 to +3.6 ps FF | T22 |
+| slice clock offset from the spine | 20 ps SS, 15 ps FF | -11.0 to -14.0 ps SS, -1.3 to -5.4 ps FF | T22 |
 | transition | 320 ps | no pin over at either level | S15, T22 |
 | scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245) | T22 |
 | scan shift through every chain | every chain | slice 8 of 8, top 41 of 41 | S15, T22 |
@@ -48,17 +49,20 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst the rec
 
 ## Status
 
-- **Both levels are signed off from one `make signoff` run** (commit 0beddf4): S15 and T22
-  read SIGNOFF PASS (28 and 29 checks, `--record`), and every own check passed: the floorplan,
-  scan shift (8 and 41 chains), func-mode scan, flat timing in every mode and corner, targets
-  (utilization, channels, SLVT share, skew, insertion and the slice clock offset), four-state,
-  latency and IR split checks, and the hand-off. `signoff/pending` is empty.
-- The slice's build ran in that run's first start (commit 3d57a91); the top's stages resumed
-  across four starts, and its ECO stage ran in a scratch copy of the build folder at the
-  hooks of commit 92dd5b7 (unchanged since) and was copied in. The record says why:
-  runs/s15_t21_clean_rebuild.rst.
-- `signoff run --release` passes on the slice (SIGNOFF PASS, 29 checks, against the committed
-  record). It has not been run on the top: release 1.0 is not yet marked.
+- **Release 1.0** is the commit that adds this line; its layouts and figures are those of
+  the release run at fcd0851, which differs from it only in documents and in the hand-off
+  manifest's wording. In that run, from a clean clone with an empty HOME and a copy of the
+  build folder of the 0beddf4 run, `signoff run --release` read SIGNOFF PASS at both levels
+  (slice 28 checks, top 29, each figure matching the committed record), every own check
+  passed, and `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
+- Signed off: both levels, every target in the table above. `signoff/pending` is empty.
+- The release run's `lock` check found no locked limits beside the clone to compare with
+  (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS.
+- Open, not blocking: the top's hold margin is +3.7 ps at FF (a scan hop in the crossbar);
+  SRAM figures rest on the typical-only SRAM model (doc/integration.rst); a build from an
+  empty folder takes about 8 h summed from the runs' step times and has not been timed in one
+  piece; the top's ECO stage was built in a scratch copy of the build folder
+  (runs/s15_t21_clean_rebuild.rst).
 - The slice port budget was revised once, from T13's flat timing; doc/integration.rst tables
   each port's worst slack over the four copies before, after and in T22.
 - Mutant survivors and the one uncovered top branch are listed with their reasons in
@@ -84,12 +88,21 @@ Icarus Verilog 13 and Python 3.
 sign-off (8 jobs) and checks, then the top's sign-off (12 jobs) beside the top's checks;
 `make signoff RELEASE=1` applies the release bars at both levels. A stopped run
 resumes: build/input_stamps.txt notes each input's content with its date, a fresh checkout
-gets those dates back, and only stages behind a changed input run again. The slice took
-2 h 20 min from RTL to its views in S15.
+gets those dates back, and only stages behind a changed input run again.
 
-CI (`.ci/run`) passed at the landing of commit cbe00ad in 1,222 s (20 min 22 s), on this
-machine from a clean checkout. The aim of 20 minutes is missed by 22 s. The slice's global
-placement, then the top's synthesis on trial views and its early sign-off set the time.
+From a clean clone, `make signoff` builds both levels from RTL when build/ is empty (about
+8 h summed from the steps of S15 and T21/T22; not timed in one piece). To check a commit
+against results already built, link or copy an earlier run's build folder to build/ first:
+the release run did so (`cp -a` of the 0beddf4 run's folder, then `make signoff RELEASE=1`
+and `make handoff` with an empty HOME) and took 88 min, 61 of them the top's sign-off.
+`make handoff` names in build/handoff/MANIFEST.txt the commit and the run that built the
+layouts.
+
+CI (`.ci/run`) took 900 s (15 min) in a clean clone of commit fcd0851 with an empty HOME on
+this machine, alone on it, and passed 10 of 10 steps; it passed in 1,071 s at the landing
+of commit 620d743. The aim is 20 minutes. The slice's global placement (9 min 15 s), then
+the top's synthesis on trial views and its early sign-off (5 min 45 s) set the time; the
+top's bench (12 min 29 s) runs beside them.
 
 The RTL is in rtl/, the slice port budget in constraints/gru_slice_func.sdc, the flow scripts
 in flow/, and the top-level GDS comes out at build/gru_top/results/asap7/gru_top/base/6_final.gds
