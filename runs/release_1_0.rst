@@ -104,3 +104,42 @@ handoff             3 min 5 s   passed
 
 The top's sign-off spent 3,068 s to the end of DRC and 3,652 s to the end of the timing
 audit, on 12 jobs.
+
+Hand-off manifest
+-----------------
+
+``make handoff`` in the clone at the release commit 4d04135 (15:28 to 15:31), from the
+release run's build folder. Integration can compare its views with these checksums; the two
+GDS checksums change with every merge of the flow, since the merge writes its date into the
+headers (see doc/integration.rst).
+
+::
+
+    Hand-off views of Gismondine-GRU
+    written 2026-12-27T15:28:08Z at commit 4d04135
+    layouts from the make signoff run of commit fcd0851, with the release bars
+    one extraction rule set: each level's SPEF serves the slow, fast and typical corners
+    00e5f2332fecf078b10ef441306dc45e9383f5a2  gru_slice/gru_slice.gds
+    c698009d3a5a1e17c7026e23f5bde3d79bf4164f  gru_slice/gru_slice.lef
+    b1d81c597b8f003cb0e931632970681d8d498045  gru_slice/gru_slice.spef
+    641ee40276cf1e563aa0e15e508063aeb140265c  gru_slice/gru_slice.v
+    4f20aa83c5ee6ade7857d0a7cd3bcff72b79e353  gru_slice/gru_slice_fast.insertion
+    ea81bad8ec71a408b8f83f890c1824195e4cdf92  gru_slice/gru_slice_fast.lib
+    d7228894ac69a69605a6b89881b4e2701683f900  gru_slice/gru_slice_func.sdc
+    a8248b117334e7c3fc4760deeb1f530e77e63c3d  gru_slice/gru_slice_shift.sdc
+    8478e7b8aa36457e87389647e1b094bd2ca5a579  gru_slice/gru_slice_slow.insertion
+    c4053ef9239603830b9b3cf4c75d716cf59ac267  gru_slice/gru_slice_slow.lib
+    ef58fccbdbf35c63e715d7c64e2873592fe19ce3  gru_slice/gru_slice_typical.insertion
+    9ff32eec701f9c8ab47242c47517f2173fffd368  gru_slice/gru_slice_typical.lib
+    be0f7b2aa982e2f29075368254759d41979c0b0d  gru_top/gru_top.gds
+    1eee44a23aea524b38ebbae47d4e03ed6644fc2b  gru_top/gru_top.lef
+    52c2f45b44b242acde347c766df5a27ab8cdc0f5  gru_top/gru_top.spef
+    1a902329c70565d5d7a5fbdb2e516ee58ede77b2  gru_top/gru_top.v
+    0420f1a84f41374760bb18b5784536c6c414b537  gru_top/gru_top_fast.insertion
+    03e774ad6418843357f1a62e2ab581c83fb60de9  gru_top/gru_top_fast.lib
+    90a1a5dee2c053a12271c2db3a2e42439e9991ac  gru_top/gru_top_func.sdc
+    be642cc486b1e3623a76f6b6a9a7575f4f10a86c  gru_top/gru_top_shift.sdc
+    6efcf56dc7a086b466fd7d3c898d3c5cf6ddb258  gru_top/gru_top_slow.insertion
+    e45874a8d428d6a8ab00b30adf54a257c8f09d97  gru_top/gru_top_slow.lib
+    f8ca1a60926935c02cc6c638270455c2b21b529c  gru_top/gru_top_typical.insertion
+    79645a25f6282c360e1a7295056138f004a6ecba  gru_top/gru_top_typical.lib

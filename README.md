@@ -49,12 +49,13 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
 
 ## Status
 
-- **Release 1.0** is the commit that adds this line; its layouts and figures are those of
-  the release run at fcd0851, which differs from it only in documents and in the hand-off
-  manifest's wording. In that run, from a clean clone with an empty HOME and a copy of the
-  build folder of the 0beddf4 run, `signoff run --release` read SIGNOFF PASS at both levels
-  (slice 28 checks, top 29, each figure matching the committed record), every own check
-  passed, and `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
+- **Release 1.0 is commit 4d04135** (tag `v1.0`). Its layouts and figures are those of the
+  release run at fcd0851, which differs from it only in documents and in the hand-off
+  manifest's wording; `make handoff` at 4d04135 wrote the views (runs/release_1_0.rst).
+- In the release run, from a clean clone with an empty HOME and a copy of the 0beddf4 run's
+  build folder, `signoff run --release` read SIGNOFF PASS at both levels (slice 28 checks,
+  top 29, each figure matching the committed record), every own check passed, and
+  `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
 - Signed off: both levels, every target in the table above. `signoff/pending` is empty.
 - The release run's `lock` check found no locked limits beside the clone to compare with
   (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS.
