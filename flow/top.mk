@@ -47,11 +47,18 @@ top-early: top-place
 top-clean:
 	rm -rf $(TOP_WORK)
 
-# Write the top's views for chip integration, one corner a session
+# Write the top's views for chip integration, one corner a session. They are
+# written again only when the layout or their scripts change. The LEF comes
+# from the first session and is dated again after the last, so that a stopped
+# run writes every view again.
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_VIEW_CORNERS = slow fast typical
 
 top-views-final: top-final
+	$(MAKE) --no-print-directory $(TOP_VIEWS)/gru_top.lef
+
+$(TOP_VIEWS)/gru_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scripts/write_views.tcl \
+		flow/gru_top/flow_constraints.tcl constraints/gru_top_func.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
 		$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/write_views.tcl \
@@ -59,3 +66,4 @@ top-views-final: top-final
 			VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
 			RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	touch $@

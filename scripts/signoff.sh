@@ -46,8 +46,11 @@ step() {
     esac
     local end
     end=$(date +%s)
+    if ! scripts/input_stamps.py record > /dev/null; then
+        echo "signoff: $name: input stamps not recorded"
+        result=FAILED
+    fi
     echo "$result" > "$steps/$name.status"
-    scripts/input_stamps.sh record > /dev/null
     echo "$name,$(date -d @"$start" +%FT%T),$(date -d @"$end" +%FT%T),$((end - start)),$result" >> "$steps/times.csv"
     echo "signoff: $name $result $(date +%T) after $((end - start)) s"
     if [ "$result" != passed ]; then
@@ -72,10 +75,10 @@ signoff_level() {
     esac
 }
 
-# Date back the inputs that a stopped run had already built from, then note
-# the inputs of this run, again after each step
-scripts/input_stamps.sh restore
-scripts/input_stamps.sh record
+# Date the stages whose committed inputs changed since they were built, so
+# that make redoes them and keeps the rest. Each step notes the inputs of the
+# stages that it built.
+scripts/input_stamps.py restore || exit 1
 echo "signoff: run of commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with uncommitted changes')$([ "${release[*]}" = --release ] && echo ', with the release bars')" | tee "$steps/commit.txt"
 
 # Slice to GDS and views. The top's tree is built against these views.

@@ -138,5 +138,13 @@ export ECO_ROUNDS = 10
 export NUM_CORES ?= 4
 export OR_SEED = 7
 
-# The filler stage is redone when its hook changes too
-$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+# Stage hooks
+# The flow's rules name only the previous stage's results and a few hooks, so
+# each stage is also redone when one of its other hooks changes, and the whole
+# level when these settings change
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SLICE_FLOW_DIR)/config.mk
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(SHARED_FLOW_DIR)/scan_swap.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SHARED_FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SHARED_FLOW_DIR)/scan_restitch.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

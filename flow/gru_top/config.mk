@@ -178,9 +178,10 @@ export PRE_FINAL_REPORT_TCL = flow/gru_top/pre_final_report.tcl
 
 # Stage hooks
 # The flow's rules name only the previous stage's results and a few hooks, so
-# each stage is also redone when one of its other hooks changes
+# each stage is also redone when one of its other hooks changes, and the whole
+# level when these settings change
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: constraints/gru_top_func.sdc
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: constraints/gru_top_func.sdc flow/gru_top/config.mk
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_stitch.tcl $(SCAN_TAILS_TCL)

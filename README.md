@@ -88,14 +88,24 @@ Icarus Verilog 13 and Python 3.
 `make signoff` runs the slice (8 threads), then the top (12 threads) beside the slice's
 sign-off (8 jobs) and checks, then the top's sign-off (12 jobs) beside the top's checks;
 `make signoff RELEASE=1` applies the release bars at both levels. A stopped run
-resumes: build/input_stamps.txt notes each input's content with its date, a fresh checkout
-gets those dates back, and only stages behind a changed input run again.
+resumes. After each step, build/stage_stamps.txt notes for every stage result the content
+(Git blob) of the committed files that make names as its prerequisites. At the start of a
+run every committed file is dated 2000-01-01, and a stage whose noted content differs from
+the checkout, or which has no note, is dated a day earlier. Make then redoes those stages,
+any stage that a stop left missing or older than its inputs, and every stage after them.
+An edit that you undo before the run rebuilds nothing. An input edited during a run is
+noted as unknown, so the stages that read it are redone by the next run. A build folder
+with only the earlier per-file record (build/input_stamps.txt) keeps every stage that is
+newer than the dates noted for its inputs. Each level's flow/*/config.mk counts as an input
+of its synthesis, so a change to its settings rebuilds that level.
 
 From a clean clone, `make signoff` builds both levels from RTL when build/ is empty (about
 8 h summed from the steps of S15 and T21/T22; not timed in one piece). To check a commit
 against results already built, link or copy an earlier run's build folder to build/ first:
 the release run did so (`cp -a` of the 0beddf4 run's folder, then `make signoff RELEASE=1`
 and `make handoff` with an empty HOME) and took 88 min, 61 of them the top's sign-off.
+A copy must keep the file dates (`cp -a`), because a stage whose result date differs from
+its note is built again.
 `make handoff` names in build/handoff/MANIFEST.txt the commit and the run that built the
 layouts.
 
