@@ -88,6 +88,7 @@ handoff:
 	  if [ -f build/signoff_steps/commit.txt ]; then echo "layouts from the make signoff $$(sed 's/^signoff: //' build/signoff_steps/commit.txt)"; \
 	  else echo "layouts from build/, not from a make signoff run"; fi; \
 	  echo "one extraction rule set: each level's SPEF serves the slow, fast and typical corners"; \
+	  echo "dated views: the GDS headers and the SPEF *DATE line carry the date of the run that wrote them, so their checksums change on every rebuild"; \
 	} > $(HANDOFF)/MANIFEST.txt
 	cp $(SLICE_VIEWS)/gru_slice.lef $(SLICE_VIEWS)/gru_slice_*.lib $(SLICE_VIEWS)/gru_slice_*.insertion $(HANDOFF)/gru_slice/
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/gru_slice/gru_slice.gds

@@ -460,3 +460,73 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The check reads the extraction once for each corner (commit fcd0851). The FF offsets
        stay within their 15 ps limit either way; the docs give the new figures.
      - ``make check-targets-top`` in the release run (runs/release_1_0.rst)
+   * - DR-47
+     - The top's tree stage found 6,648 hold endpoints under its 10 ps margin and inserted
+       8,589 buffers, a fifth of the top's cells, and the ECO stage 621 more after the route
+       (T21). The return port inputs (2,619 at FF) lose about 40 ps to 5% variation on both
+       clock paths with no common path taken back across a port, the crossbar entries
+       (1,827) take the skid registers' 20 ps lead, the scan hops (1,135) crossed between
+       gated trees, and one entry gate hung on a leaf 180 um away.
+     - high
+     - The hold repairs may use the kit's delay cells, each return data input's port buffer
+       is a delay cell, the lead is 15 ps, far clock gates move to a near leaf, and the scan
+       chains keep each gate's registers together. The tree stage inserts 1,871 delay cells
+       (191.0 um2 against 626.1 um2).
+     - T23's tree stage (runs/t23_top_closing_causes.rst); the routed counts with the full
+       ``make signoff`` run
+   * - DR-48
+     - T21's global route ended congested after its timing repair at x 105 to 107 um,
+       y 0.6 to 4.6 um, under the corner of ``u_slice_sw``, and detailed routing started on
+       10 gcells with 13 tracks over. The port rows under the slice held 644 return port and
+       hold buffers, whose wires could reach the spine only under the slice's corner.
+     - medium
+     - The port rows are an exclusive region of the dense-vector bus buffers until the ECO
+       stage, global placement holds the spine's bottom 12 um to 30% density, and the return
+       ports take fewer hold cells.
+     - T23's global route: no overflow after any route, no second whole route; detailed
+       routing with the full run
+   * - DR-49
+     - T21 routed with 126 pins over the 320 ps transition limit, scan enable pins on
+       placement buffer trees of 50 loads (634 ps where the placement estimate read 210 ps)
+       and nets of 88 to 96 loads, which a post-route ECO mended.
+     - medium
+     - The placement repairs bound the fanout at 24, derived from T21's routed resistance
+       and capacitance of a scan enable column (about 270 ps behind a BUFx2).
+     - T23's global route: 13 pins over on the estimate at SS (T22: 171), none of them scan
+       enable pins; the routed count with the full run
+   * - DR-50
+     - The slice branches are balanced on the placement estimate toward an aim learned from
+       T17's routed top (-22 ps SS, -19 ps FF), and the ECO stage swaps branch buffers after
+       the route: T21 read -21.0 ps at SS in ``u_slice_se`` against the 20 ps limit. The
+       estimate reads the spine's tree nets well above their extraction, while the slices'
+       insertion comes from their routed view.
+     - medium
+     - Open. A balance on the global route estimate was further off (spine mean 715.6 ps
+       against 640.2 ps routed at SS), and a trial route of the clock nets alone gave no
+       usable parasitics. The aim and the post-route trim stay.
+     - runs/t23_top_closing_causes.rst
+   * - DR-51
+     - ``make signoff`` redid a stage whenever an input's date was newer, so an edit undone
+       during a run rebuilt a stage whose inputs had not changed, and T22 needed a date set
+       back by hand. Keeping one date for each file's content could not be exact either.
+     - low
+     - Each stage result keeps the content of the committed inputs that make names for it,
+       and a run redoes exactly the stages whose inputs differ (``scripts/input_stamps.py``).
+       Each level's ``config.mk`` counts as an input of its synthesis.
+     - an undone edit rebuilt nothing and a real one rebuilt that stage and the later ones
+       (runs/t23_top_closing_causes.rst)
+   * - DR-52
+     - ``flow/gru_top/config.mk`` told the history of runs T6 to T21 in its comments, so a
+       reader had to work out which setting each paragraph still explained.
+     - low
+     - Each setting keeps one sentence of reason, and the history stays in runs/.
+     - reading of ``flow/gru_top/config.mk``
+   * - DR-53
+     - The README gave no spine cell count (26,022 at synthesis against 16,000 planned, the
+       unit about 151,000 against 120,000), and the hand-off notes did not say that the GDS
+       and SPEF files carry the date of the run that wrote them, so that their checksums
+       change on every rebuild.
+     - low
+     - The README's targets table gives both counts, and ``doc/integration.rst`` and the
+       hand-off manifest name the dated views.
+     - ``make handoff`` in the full run

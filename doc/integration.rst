@@ -50,6 +50,12 @@ the checkout had uncommitted changes. It also names the ``make signoff`` run tha
 layouts (or says that they did not come from one), carries the SPEF note above and ends with
 a SHA-1 checksum of every view. Compare the checksums when you take the views over.
 
+Two kinds of view carry the date of the run that wrote them. The GDS files carry it in their
+library and structure headers, because the flow merges each GDS again on every call, and the
+SPEF files carry it in their ``*DATE`` line, because each extraction writes it. Their checksums
+therefore change on every rebuild while the layout and the parasitics do not. The LEF, Liberty,
+netlist, SDC and insertion files carry no date and repeat byte for byte when the layout does.
+
 The hand-off set of record is the one that ``make handoff`` writes from the release run
 (``make signoff RELEASE=1`` at commit fcd0851, runs/release_1_0.rst) on S15 and T22. Its
 views are byte for byte those that the 0beddf4 run wrote, except the two GDS files: the flow

@@ -404,30 +404,11 @@ proc trim_trunk {} {
     }
 }
 
-# Balance the slices, then move the skid registers to their lead, then
-# balance the slices again against a mean that now holds the skid registers
-# where they stay, and trim
-set ::root_net $root_net
-set ::spine_location $spine_location
-set ::middle $middle
-set ::trunk $trunk
-set ::slice_top [$trunk findITerm A]
-set ::tree_loads $spine_loads
-set ::head_input [$head findITerm A]
-set ::head_location $head_location
-set ::delays 0
-balance_slices
-balance_return
-balance_slices
-trim_trunk
-set lags [return_lags]
-utl::info FLW 983 [format "Return skid registers later than the target by %.1f ps at slow and %.1f ps at fast after the balance." \
-    [dict get $lags slow] [dict get $lags fast]]
-detailed_placement
-
-# Move each register that the tree builder left more than 40 um from its leaf
-# buffer onto the nearest leaf buffer of the same tree. In run T12 it left
-# beat_count[104] 87 um away, and that clock pin's slew was 88 ps at TT.
+# Move each register or clock gate that the tree builder left more than 40 um
+# from its leaf buffer onto the nearest leaf buffer of the same tree, before
+# the balance measures the tree. A far register's clock pin sees a slow edge,
+# and a far gate's whole branch a late clock (a crossbar entry gate hung on a
+# leaf 180 um away clocked its 392 registers 20 ps late).
 set leaves [dict create]
 foreach net [$::block getNets] {
     set driver [$net getFirstOutput]
@@ -442,7 +423,7 @@ dict for {tree tree_leaves} $leaves {
         lassign $leaf net leaf_x leaf_y
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match *DF* [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![regexp {DF|^ICG} [[$inst getMaster] getName]]} {
                 continue
             }
             lassign [$inst getLocation] x y
@@ -468,7 +449,30 @@ dict for {tree tree_leaves} $leaves {
         }
     }
 }
-utl::info FLW 980 "$moved_sinks registers moved to a nearer clock leaf."
+utl::info FLW 980 "$moved_sinks registers and clock gates moved to a nearer clock leaf."
+
+# Balance the slices, then move the skid registers to their lead, then
+# balance the slices again against a mean that now holds the skid registers
+# where they stay, and trim
+set ::root_net $root_net
+set ::spine_location $spine_location
+set ::middle $middle
+set ::trunk $trunk
+set ::slice_top [$trunk findITerm A]
+set ::tree_loads $spine_loads
+set ::head_input [$head findITerm A]
+set ::head_location $head_location
+set ::delays 0
+balance_slices
+balance_return
+balance_slices
+trim_trunk
+
+set lags [return_lags]
+utl::info FLW 983 [format "Return skid registers later than the target by %.1f ps at slow and %.1f ps at fast after the balance." \
+    [dict get $lags slow] [dict get $lags fast]]
+detailed_placement
+
 
 # Keep each clock leaf's registers together in its scan chain, so that few
 # shift hops cross from one leaf to another (before the hold repair)
@@ -478,6 +482,38 @@ source flow/scripts/scan_restitch.tcl
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
+
+# Make the own buffer of each return port input that only the skid
+# registers take a delay cell. The ports' early budget counts from the mean
+# clock arrival, so the variation on both clock paths (5% of each, with no
+# common path to take back across a port) falls on these inputs, and one cell
+# ahead of the two skid registers serves both. The valid inputs keep their
+# buffers, since they also reach the skid registers' clock gate enables.
+if {[info exists ::env(RETURN_PORT_CELL)] && $::env(RETURN_PORT_CELL) ne ""} {
+    set port_cell [[ord::get_db] findMaster $::env(RETURN_PORT_CELL)]
+    set swapped 0
+    foreach bterm [$::block getBTerms] {
+        if {![regexp {^ret\d_(beat|slice)} [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                $inst swapMaster $port_cell
+                incr swapped
+            }
+        }
+    }
+    set expected [llength [lsearch -all -regexp [lmap bterm [$::block getBTerms] {$bterm getName}] {^ret\d_(beat|slice)}]]
+    if {$swapped != $expected} {
+        utl::error FLW 966 "Made $swapped return port input buffers $::env(RETURN_PORT_CELL), not one for each of the $expected inputs."
+    }
+    utl::info FLW 965 "$swapped return port input buffers made $::env(RETURN_PORT_CELL)."
+    estimate_parasitics -placement
+}
 repair_timing_helper -max_buffer_percent 60
 detailed_placement
 global_connect

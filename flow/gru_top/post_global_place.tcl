@@ -8,6 +8,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Reserve the port rows for the dense-vector bus buffers
+# The four rows below the south slices and above the north ones hold only the
+# port buffers of the dense-vector bus. T21's tree stage legalized 100 return
+# port hold buffers into them beside u_slice_sw, and their wires reached the
+# spine only through the few horizontal tracks under the slice's corner, where
+# global routing overflowed. An exclusive region keeps every other cell out of
+# these rows in the later legalizations.
+set west_edge [[[$block findInst u_slice_sw] getBBox] xMax]
+set east_edge [[[$block findInst u_slice_se] getBBox] xMin]
+set spine_start [[$block getCoreArea] xMax]
+set spine_end [[$block getCoreArea] xMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $west_edge} {
+    set spine_start [expr {min($spine_start, [$box xMin])}]
+  }
+  if {[$box xMax] <= $east_edge} {
+    set spine_end [expr {max($spine_end, [$box xMax])}]
+  }
+}
+set region [odb::dbRegion_create $block dense_port_rows]
+$region setRegionType EXCLUSIVE
+set port_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $west_edge || [$box xMax] <= $east_edge} continue
+  odb::dbBox_create $region [$box xMin] [$box yMin] $spine_start [$box yMax]
+  odb::dbBox_create $region $spine_end [$box yMin] [$box xMax] [$box yMax]
+  incr port_rows
+}
+set group [odb::dbGroup_create $region dense_port_buffers]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match dense_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    $group addInst [$iterm getInst]
+    incr port_buffers
+  }
+}
+utl::info FLW 1303 "Reserved $port_rows port rows under and over the slices for $port_buffers dense-vector bus buffers."
+
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 

@@ -48,6 +48,17 @@ if {[info commands ::estimate_parasitics_checked] eq ""} {
 # more room; M2 and M3 keep the platform's reserve for pin access.
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Let the repair's hold fixes use the delay cells, as the tree stage's do.
+# The stage sets the flow's dont-use list again after its first route, so
+# the cells are freed after every such call.
+if {[info exists ::env(HOLD_CELLS)] && [info commands ::set_dont_use_checked] eq ""} {
+    rename ::set_dont_use ::set_dont_use_checked
+    proc ::set_dont_use {args} {
+        ::set_dont_use_checked {*}$args
+        unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    }
+}
+
 # Margins of the repair after global routing (config.mk)
 set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_MARGIN)

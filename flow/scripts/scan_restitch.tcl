@@ -6,8 +6,9 @@
 # With a leaf's registers kept together, only one hop a leaf remains between
 # leaves. Each chain keeps its flip-flops; within it, the registers of one leaf
 # net go together, in the order they had, and the leaves follow one another in
-# the mean order of their registers along the chain. A chain still ends on no
-# synchronizer's first stage.
+# the mean order of their registers along the chain. Where SCAN_RESTITCH_GATES
+# is set, the leaves behind one clock gate go together too. A chain still ends
+# on no synchronizer's first stage.
 
 set ::restitch_block [ord::get_db_block]
 
@@ -107,6 +108,37 @@ proc restitch_end {out_port} {
     return [[$driver getInst] findITerm A]
 }
 
+# Return a flip-flop's clock gate and leaf net. Hops between two gates see
+# the skew between two gated trees and the variation on both, so where
+# SCAN_RESTITCH_GATES is set each gate's registers also go together.
+proc restitch_gate {net} {
+    if {[dict exists $::restitch_gates $net]} {
+        return [dict get $::restitch_gates $net]
+    }
+    set gate free
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$inst getName]
+        } elseif {[string match BUF* $master] && [[$inst findITerm A] getNet] ne "NULL"} {
+            set gate [restitch_gate [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set ::restitch_gates $net $gate
+    return $gate
+}
+set ::restitch_gates [dict create]
+
+proc restitch_leaf {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {[info exists ::env(SCAN_RESTITCH_GATES)] && $::env(SCAN_RESTITCH_GATES)} {
+        return [list [restitch_gate $net] [$net getName]]
+    }
+    return [list all [$net getName]]
+}
+
 # Remove buffers whose output drives nothing any more
 proc restitch_sweep {nets} {
     set removed 0
@@ -194,6 +226,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
 set restitch_functional_before [restitch_functional_inputs]
 set restitch_hops_before 0
 set restitch_hops_after 0
+set restitch_gate_hops 0
 set restitch_swept 0
 foreach {index start} $restitch_starts {
     lassign [restitch_chain $index $start] flops feeds last_net end
@@ -210,7 +243,7 @@ foreach {index start} $restitch_starts {
     set position 0
     set previous_leaf ""
     foreach flop $flops {
-        set leaf [[[$flop findITerm CLK] getNet] getName]
+        set leaf [restitch_leaf $flop]
         dict incr sum $leaf $position
         dict lappend members $leaf $flop
         if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
@@ -220,12 +253,23 @@ foreach {index start} $restitch_starts {
         incr position
     }
     set keys {}
+    set gate_sum [dict create]
+    set gate_count [dict create]
     dict for {leaf total} $sum {
-        lappend keys [list [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
+        set gate [lindex $leaf 0]
+        dict incr gate_sum $gate $total
+        dict incr gate_count $gate [llength [dict get $members $leaf]]
     }
+    dict for {leaf total} $sum {
+        set gate [lindex $leaf 0]
+        set gate_mean [expr {double([dict get $gate_sum $gate]) / [dict get $gate_count $gate]}]
+        lappend keys [list $gate_mean $gate [expr {double($total) / [llength [dict get $members $leaf]]}] $leaf]
+    }
+    # Order the gates by mean position, a tie by name, so that no two gates
+    # interleave, and each gate's leaves by theirs
     set ordered {}
-    foreach key [lsort -real -index 0 $keys] {
-        lappend ordered {*}[dict get $members [lindex $key 1]]
+    foreach key [lsort -real -index 0 [lsort -index 1 [lsort -real -index 2 $keys]]] {
+        lappend ordered {*}[dict get $members [lindex $key 3]]
     }
     # No chain ends on a synchronizer's first stage
     if {[string match *stage_first* [[lindex $ordered end] getName]] && [llength $ordered] > 1} {
@@ -242,9 +286,12 @@ foreach {index start} $restitch_starts {
         $si disconnect
         $si connect $net
         set net [dict get $outputs [$flop getName]]
-        set leaf [[[$flop findITerm CLK] getNet] getName]
+        set leaf [restitch_leaf $flop]
         if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
             incr restitch_hops_after
+        }
+        if {$previous_leaf ne "" && [lindex $leaf 0] ne [lindex $previous_leaf 0]} {
+            incr restitch_gate_hops
         }
         set previous_leaf $leaf
     }
@@ -257,7 +304,7 @@ foreach {index start} $restitch_starts {
     incr restitch_swept [restitch_sweep [list {*}[dict values $outputs] $end_net]]
     utl::info FLW 946 "Scan chain $index: [llength $ordered] flip-flops on [dict size $members] leaf nets."
 }
-utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after; $restitch_swept unloaded buffers removed."
+utl::info FLW 947 "Scan hops between leaf nets: $restitch_hops_before before reordering, $restitch_hops_after after, $restitch_gate_hops of them between clock gates; $restitch_swept unloaded buffers removed."
 
 # Stop if any pin outside the scan path now has another driver
 set restitch_changed 0

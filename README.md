@@ -35,7 +35,7 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 | `make latency-check` |
-| cells | about 120,000 (slice 26,000, spine 16,000) | slice 31,359 at synthesis, 35,821 placed | S15 |
+| cells | about 120,000 (slice 26,000, spine 16,000) | slice 31,359 and spine 26,022 at synthesis (unit 151,458), slice 35,821 placed | S15, T22 |
 | die area | slice 18,201 um2, top 114,585 um2 | 18,200.7 um2, 114,584.9 um2 | S15, T22 |
 | slice starting utilization | 54% | 54.1% | S15 |
 | channels between slices | at most 12 um | 10.596 um | T22 |
@@ -58,12 +58,29 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
 - Signed off: both levels, every target in the table above. `signoff/pending` is empty.
 - The release run's `lock` check found no locked limits beside the clone to compare with
-  (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS.
-- Open, not blocking: the top's hold margin is +3.7 ps at FF (a scan hop in the crossbar);
-  SRAM figures rest on the typical-only SRAM model (doc/integration.rst); a build from an
-  empty folder takes about 8 h summed from the runs' step times and has not been timed in one
-  piece; the top's ECO stage was built in a scratch copy of the build folder
-  (runs/s15_t21_clean_rebuild.rst).
+  (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS. A clone
+  into which the locked limits are copied compares them in the run itself.
+- **Not yet released: the top's flow as it stands.** Since release 1.0 the top's flow fixes
+  its hold buffers, its congestion and its transition at their causes (runs/t23_top_closing_causes.rst,
+  DR-47 to DR-49). On trial T23, judged at global route, the tree stage inserts 1,871 delay
+  cells where T22's inserted 8,589 buffers, global routing ends with no overflow after every
+  route, and 13 pins lie over the transition limit on the estimate (T22: 171). These
+  figures are not signed off: the next `make signoff` from an empty build folder gives the
+  routed ones. The table above still gives release 1.0's.
+- Open: the slice clock balance still aims at constants from an earlier routed top and is
+  trimmed after the route (DR-50); the top's hold margin in release 1.0 is +3.7 ps at FF (a
+  scan hop in the crossbar); SRAM figures rest on the typical-only SRAM model
+  (doc/integration.rst).
+- The spine synthesizes to 26,022 cells against the 16,000 planned, and the unit to about
+  151,000 against 120,000. The sizing parameter `BANKS` sizes the slice alone, so nothing
+  tunes the spine's count.
+- A one-piece run of commit 66db7fd from an empty build folder with an empty HOME (`make
+  signoff RELEASE=1`) took 3 h 35 min: the slice from RTL to its views in 54 min and its
+  sign-off in 11 min, the top from synthesis to its views in 2 h 9 min (its ECO stage 44 min,
+  at most 25.0 GB) and the top's sign-off in 30 min. Every stage repeated the committed
+  record, both levels read SIGNOFF PASS under the release bars with the lock compared, and
+  `make handoff` wrote views whose LEF, Liberty, netlists, SDC and insertion files equal
+  release 1.0's manifest byte for byte.
 - The slice port budget was revised once, from T13's flat timing; doc/integration.rst tables
   each port's worst slack over the four copies before, after and in T22.
 - Mutant survivors and the one uncovered top branch are listed with their reasons in
@@ -99,8 +116,8 @@ with only the earlier per-file record (build/input_stamps.txt) keeps every stage
 newer than the dates noted for its inputs. Each level's flow/*/config.mk counts as an input
 of its synthesis, so a change to its settings rebuilds that level.
 
-From a clean clone, `make signoff` builds both levels from RTL when build/ is empty (about
-8 h summed from the steps of S15 and T21/T22; not timed in one piece). To check a commit
+From a clean clone, `make signoff` builds both levels from RTL when build/ is empty (3 h 35 min
+in one piece at commit 66db7fd, alone on this machine). To check a commit
 against results already built, link or copy an earlier run's build folder to build/ first:
 the release run did so (`cp -a` of the 0beddf4 run's folder, then `make signoff RELEASE=1`
 and `make handoff` with an empty HOME) and took 88 min, 61 of them the top's sign-off.
