@@ -471,7 +471,7 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The hold repairs may use the kit's delay cells, each return data input's port buffer
        is a delay cell, the lead is 15 ps, far clock gates move to a near leaf, and the scan
        chains keep each gate's registers together. The tree stage inserts 1,871 delay cells
-       (191.0 um2 against 626.1 um2).
+       in T23 (191.0 um2 against 626.1 um2), 2,190 with the committed hooks.
      - T23's tree stage (runs/t23_top_closing_causes.rst); the routed counts with the full
        ``make signoff`` run
    * - DR-48

@@ -136,6 +136,12 @@ The fixes, in the tree stage (``flow/gru_top/post_cts.tcl``):
      - 2,635
      - 1,871
 
+The committed hooks differ from T23's in one point: far clock sinks move before the balance,
+not after it. Their tree stage on T23's placement (four threads) moved 4 sinks, kept 264 gate
+hops, made 1,576 port cells, and its repair found 2,954 endpoints and inserted 2,190 delay
+cells. Its balance ended -5.8 ps (SS) and +4.9 ps (FF) from the aim, T23's -7.1 and +4.5 ps;
+the 319 cells more than T23's were not traced to a class.
+
 The hold cells' area and power at TT, from the tree stage's database with the default
 activity (0.1), read by the trials' script:
 
@@ -206,6 +212,28 @@ fewer hold cells (above).
    * - stage time
      - 28 min (12 threads)
      - 17 min (8 threads)
+
+At the end of the stage, on the global route estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - T22
+     - T23
+   * - setup WNS, flow constraints
+     - -4.5 ps
+     - +13.9 ps
+   * - hold WNS
+     - +4.2 ps
+     - +9.8 ps
+   * - standard cells, taps aside
+     - 41,485
+     - 35,198
+   * - hold cells (tree stage and this stage)
+     - 9,220 BUFx2
+     - 2,278 HB4xp67
 
 Detailed routing's violations by round come with the full run.
 
