@@ -491,9 +491,11 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        and nets of 88 to 96 loads, which a post-route ECO mended.
      - medium
      - The placement repairs bound the fanout at 24, derived from T21's routed resistance
-       and capacitance of a scan enable column (about 270 ps behind a BUFx2).
-     - T23's global route: 13 pins over on the estimate at SS (T22: 171), none of them scan
-       enable pins; the routed count with the full run
+       and capacitance of a scan enable column (about 270 ps behind a BUFx2), hold the slice
+       pins and ports to the limit, and repeat wires over 140 um.
+     - global route: T23 (fanout bound alone) 13 pins over on the estimate at SS, none of
+       them scan enable pins (T22: 171); placement trial D with all three, none at either
+       corner; the routed count with the full run
    * - DR-50
      - The slice branches are balanced on the placement estimate toward an aim learned from
        T17's routed top (-22 ps SS, -19 ps FF), and the ECO stage swaps branch buffers after

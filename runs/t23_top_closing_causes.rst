@@ -246,13 +246,24 @@ of 88 to 96 loads. The timing-driven global placement's repair builds these tree
 placement estimate (4,849 buffers in 891 nets in T22), and the estimate read 210 ps where
 the route read 634 ps.
 
-On T21's routed top the scan enable net of 50 entry registers runs through the register
-columns with up to 80 ohm of path and 2 um of wire for each load, on M3 at 31 ohm/um and
-0.154 fF/um, to SE pins of 1.05 fF at SS. At 24 loads such a column reaches about 270 ps
-behind a BUFx2 and 160 ps behind a BUFx5, so the placement repairs bound the fanout at 24
-(``PLACE_MAX_FANOUT``, ``place_fanout.tcl``, read before global placement and before the
-resize step). The bound stays out of the flow constraints, since the tree builder clusters
-its sinks to the design's fanout limit.
+Measured on T21's routed database (a regression of its SPEF on routed length over 19,583
+nets), the wires cost 29.9 to 31.3 ohm/um and 0.135 to 0.154 fF/um on M2 and M3, and 35.5
+ohm/um and 0.171 fF/um over all layers with vias, close to the platform's estimate (32.3 and
+0.173). What the estimate misses is the route's shape: ``net13415`` (22 um of bounding box,
+37 um estimated) routed 99 um with 118 vias and 4.0 kohm to its farthest load. Its column of
+50 SE pins (1.05 fF at SS) has up to 80 ohm of path and 2 um of wire for each load. With the
+far-end slew taken as the root of the driver's slew squared plus (2.85 T) squared, T being
+0.72 of the path's resistance times its capacitance (within 7% of Elmore on the routed enable
+nets), 24 loads reach 268 ps behind a BUFx2 and 160 ps behind a BUFx5, against 272 ps, the
+limit less the route stage's 15% margin; 32 loads reach 388 and 261 ps. So the placement
+repairs bound the fanout at 24 (``PLACE_MAX_FANOUT``, ``place_limits.tcl``, read before
+global placement and before the resize step). The bound stays out of the flow constraints,
+since the tree builder clusters its sinks to the design's fanout limit. The same hook holds
+the slice pins and ports to the 320 ps limit, since the slice views carry none (the
+placement left ``control_clear_error``, ``control_drain`` and ``test_mode`` at 360 to 418 ps
+on the slice pins). After the resize step, wires longer than 140 um are repeated
+(``place_wires.tcl``): a BUFx2 drives 140 um into 1 fF to about 257 ps at SS on the routed
+figures, where the repair's own bound, 178 um, allows 367 ps.
 
 Pins over 320 ps on the global route estimate at the end of the stage:
 
@@ -270,11 +281,42 @@ Pins over 320 ps on the global route estimate at the end of the stage:
      - 56
      - 2
 
-T23's 13 are long nets that the stage's repair left: ``control_drain`` and
-``control_clear_error`` to the slices (up to 363 ps), ``scan_out[19]`` and ``[20]``,
-``u_slice_se/scan_in[1]``, three ``apb_rdata`` outputs and two ``test_mode`` slice pins. No
-scan enable pin is among them. The count after detailed routing, before the ECO stage, comes
-with the full run; the ECO stage's transition buffers stay as a guard.
+T23 ran with the fanout bound alone. Its 13 are long nets that the stage's repair left:
+``control_drain`` and ``control_clear_error`` to the slices (up to 363 ps), ``scan_out[19]``
+and ``[20]``, ``u_slice_se/scan_in[1]``, three ``apb_rdata`` outputs and two ``test_mode``
+slice pins. No scan enable pin is among them. The slice pin and port limit and the wire
+bound went in after T23, from placement trial D (T22's tree stage hooks, four threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - end of global route
+     - T22
+     - trial C, fanout bound
+     - trial D, all three
+   * - pins over 320 ps, SS / FF
+     - 160 / 49 (check of trial D's script)
+     - 0 / 0
+     - 0 / 0, slice pins and ports included
+   * - worst transition at SS
+     - 712 ps (SE pin)
+     - 291 ps
+     - 272 ps (an SI pin; worst SE pin 267 ps)
+   * - largest fanout
+     - 96
+     - 25
+     - 25
+   * - setup WNS SS / hold WNS FF
+     - -4.5 / +4.2 ps
+     - +15.3 / +10.0 ps
+     - +17.2 / +6.9 ps
+
+In trial D the scan enable distribution is 546 leaf nets of at most 25 loads (T22: 283 nets,
+up to 57). The count after detailed routing, before the ECO stage, comes with the full run;
+the ECO stage's transition buffers stay as a guard. Scan hops of about 91 um across the
+spine stay under the wire bound, and T21 routed such hops at 350 to 406 ps, so they are the
+likeliest routed misses.
 
 Slice clock balance
 -------------------

@@ -60,9 +60,14 @@ export PLACE_DENSITY = 0.60
 export OR_SEED = 7
 # Bound the fanout of the placement repairs, which build the scan enable
 # distribution, so that a routed column of loads stays under the transition
-# limit (flow/gru_top/place_fanout.tcl)
+# limit, and hold their slice pins and ports to that limit too
+# (flow/gru_top/place_limits.tcl)
 export PLACE_MAX_FANOUT = 24
-export PRE_RESIZE_TCL = flow/gru_top/place_fanout.tcl
+export PRE_RESIZE_TCL = flow/gru_top/place_limits.tcl
+# Repeat the wires that the resize step left longer than this (um), which a
+# BUFx2 drives to about 260 ps at SS on routed parasitics (place_wires.tcl)
+export PLACE_MAX_WIRE_LENGTH = 140
+export POST_RESIZE_TCL = flow/gru_top/place_wires.tcl
 # Hold the spine's bottom band (um) to this density (%) in global placement,
 # to leave room beside the return ports for their hold cells
 export RETURN_BAND_HEIGHT = 12
@@ -168,7 +173,7 @@ $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: constraints/gru_top_func.sdc flow
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_stitch.tcl $(SCAN_TAILS_TCL) $(PRE_RESIZE_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/scripts/scan_restitch.tcl
 $(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) flow/scripts/eco.tcl flow/gru_top/eco_slew.tcl flow/gru_top/eco_clock.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

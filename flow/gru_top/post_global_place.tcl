@@ -12,9 +12,9 @@ foreach inst [$block getInsts] {
 # The four rows below the south slices and above the north ones hold only the
 # port buffers of the dense-vector bus. T21's tree stage legalized 100 return
 # port hold buffers into them beside u_slice_sw, and their wires reached the
-# spine only through the few horizontal tracks under the slice's corner, where
-# global routing overflowed. An exclusive region keeps every other cell out of
-# these rows in the later legalizations.
+# spine only through the few horizontal tracks between the slice's corner and
+# the die edge, where global routing overflowed. An exclusive region keeps
+# every other cell out of these rows in the later legalizations.
 set west_edge [[[$block findInst u_slice_sw] getBBox] xMax]
 set east_edge [[[$block findInst u_slice_se] getBBox] xMin]
 set spine_start [[$block getCoreArea] xMax]

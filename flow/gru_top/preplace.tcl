@@ -75,17 +75,18 @@ foreach {tag name} {1 u_slice_nw 3 u_slice_ne} {
   puts "Placed $placed of [llength $registers] output buffer registers beside $name"
 }
 
-# Bound the fanout of the global placement's repairs
-source [file join [file dirname [file normalize [info script]]] place_fanout.tcl]
+# Set the limits of the global placement's repairs
+source [file join [file dirname [file normalize [info script]]] place_limits.tcl]
 
 # Leave room for the return ports' hold buffers
 # The tree stage's hold repair puts about 5,000 buffers on the return port
 # inputs, and the detailed placement packs them into the spine's rows nearest
-# the pins: T21 read 93% to 100% of the spine's bottom 10 um in cells after
-# the tree. Kept out of the port rows under u_slice_sw, they overflowed the
-# spine's vertical tracks there instead. This soft blockage holds the global
-# placement to RETURN_BAND_DENSITY percent in that band, and the detailed
-# placement, which ignores soft blockages, gives the room to the hold buffers.
+# the pins: after T21's tree stage the spine's bottom 4 um was 77% to 100%
+# cells. Kept out of the port rows beside it, they packed those rows full and
+# overflowed the spine's vertical tracks at the first global route instead.
+# This soft blockage holds the global placement under RETURN_BAND_DENSITY
+# percent in that band, and the detailed placement, which ignores soft
+# blockages, gives the room to the hold buffers.
 set core [$block getCoreArea]
 set band [odb::dbBlockage_create $block \
   [[[$block findInst u_slice_sw] getBBox] xMax] [$core yMin] \

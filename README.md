@@ -64,7 +64,8 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   its hold buffers, its congestion and its transition at their causes (runs/t23_top_closing_causes.rst,
   DR-47 to DR-49). On trial T23, judged at global route, the tree stage inserts 1,871 delay
   cells (2,190 with the committed hooks on T23's placement) where T22's inserted 8,589 buffers, global routing ends with no overflow after every
-  route, and 13 pins lie over the transition limit on the estimate (T22: 171). These
+  route, and no pin lies over the transition limit on the estimate in the placement trial
+  with the final limits (T23, with the fanout bound alone: 13; T22: 171). These
   figures are not signed off: the next `make signoff` from an empty build folder gives the
   routed ones. The table above still gives release 1.0's.
 - Open: the slice clock balance still aims at constants from an earlier routed top and is
