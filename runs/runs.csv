@@ -39,4 +39,4 @@ S15,gru_slice,3d57a91 (make signoff; flow stages from 2703e8a with the hooks of 
 T21,gru_top,98c20d5 (make signoff; synthesis to tree from 3d57a91; checked at cbe00ad),"GDS and sign-off, SIGNOFF FAIL: 126 pins over the transition limit, 32 unlisted scan-input crossings, levels (slice GDS copy), timing audit time-out; flat timing passes; slice clock offset -21.0 ps","+38.6 (sign-off func SS)",0.0,+8.5 (sign-off FF),"10 gcells, 13 tracks over (the whole route again)","0 (router; sign-off DRC passes)",,runs/s15_t21_clean_rebuild.rst
 T22,gru_top,"0beddf4 (make signoff; T21's route through the ECO stage of 92dd5b7: slice clock trim, 81 transition buffers)","GDS and sign-off, SIGNOFF PASS","+42.3 (sign-off func SS)",0.0,+3.7 (sign-off FF),"10 gcells, 13 tracks over (T21's route)","0 (router; sign-off DRC passes)",,runs/s15_t21_clean_rebuild.rst
 H1a-H1d,gru_top,"66db7fd with trial tree-stage hooks, on T22's placement (scratch; S15's views)","clock tree (trial): hold buffers 3,506 to 2,085 (T22: 8,589)",,,,,,,runs/t23_top_closing_causes.rst
-T23,gru_top,"66db7fd with the flow changes of the next commit, placement to global route (scratch; S15's views)","global route (trial): no overflow, 1,871 tree-stage hold cells, 13 pins over the transition limit on the estimate",,,,0,,,runs/t23_top_closing_causes.rst
+T23,gru_top,"66db7fd with the flow changes of the next commit, placement to global route (scratch; S15's views)","detailed route (trial, no ECO stage): no global route overflow, 1,871 tree-stage hold cells; routed 847 hold endpoints under 10 ps at FF, 13 pins over the transition limit at SS (own extraction)",+35.1 (flow constraints),,-10.0 (FF),0,0 (router round 7),,runs/t23_top_closing_causes.rst

@@ -9,8 +9,8 @@ tree stage and at global route. The trials ran in scratch folders on T22's synth
 floorplan with S15's views, four or eight threads each: H1a to H1d are the tree stage on T22's
 placement, and T23 is placement, tree stage and global route with the fixes (commit 66db7fd
 with the flow changes that the commit after 01c5350 holds, except that T23 moved the far
-clock sinks after the balance, not before it). No trial was routed in detail; the full run
-of ``make signoff`` is the next step and will give the routed figures.
+clock sinks after the balance, not before it). T23 alone was routed in detail, without its ECO stage; the full
+run of ``make signoff`` is the next step and will give the sign-off figures.
 
 Hold buffers
 ------------
@@ -235,7 +235,46 @@ At the end of the stage, on the global route estimate:
      - 9,220 BUFx2
      - 2,278 HB4xp67
 
-Detailed routing's violations by round come with the full run.
+T23 was then routed in detail in its scratch folder (12 threads, beside other runs),
+without the ECO stage. Violations by round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10 12
+
+   * - run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - time
+   * - T21
+     - 20,775
+     - 4,112
+     - 3,493
+     - 203
+     - 56
+     - 27
+     - 27
+     - 0
+     - 88 min
+   * - T23
+     - 17,923
+     - 3,304
+     - 2,865
+     - 214
+     - 63
+     - 24
+     - 24
+     - 0
+     - 97 min
+
+The first round starts 14% lower, and the route converges in the same eight rounds as T21's.
+Where the later rounds' violations lie was not examined.
 
 Transition
 ----------
@@ -382,11 +421,55 @@ copy of the release build folder:
 - A damaged record line, an unparsable listing of make's data base and a flow with no stage
   each stop the run with ``input_stamps: FAILED``.
 
+T23 routed, before an ECO stage
+-------------------------------
+
+T23's routed database was extracted in the trial folder (the flow's extraction rules) and
+read with the flow constraints at both corners by the trials' script. These are not sign-off
+figures: sign-off extracts and times on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - T23 routed, no ECO stage
+   * - setup WNS
+     - +35.1 ps
+   * - hold WNS
+     - -10.0 ps (FF)
+   * - hold endpoints under 0 ps, SS / FF
+     - 0 / 436
+   * - hold endpoints under the 10 ps margin, SS / FF
+     - 64 / 847
+   * - pins over 320 ps, SS / FF
+     - 13 / 2
+   * - slice clock offsets, SS
+     - -12.3 (sw), -2.7 (nw), -14.8 (se), -8.5 ps (ne)
+   * - slice clock offsets, FF
+     - -4.1 (sw), +2.2 (nw), -5.6 (se), -1.6 ps (ne)
+
+Three things follow for the full run:
+
+- The post-route hold stage is not yet down to a few dozen cells: 847 endpoints at FF lie
+  under the ECO stage's 10 ps margin, against T21's ECO stage, which inserted 621 buffers.
+  Their classes were not sorted in this session.
+- Of the 13 pins over the transition limit at SS, 6 are the outputs and loads of three HB4xp67
+  return port cells (``input866``, ``input875``, ``input1663``, up to 352 ps), whose weak drive
+  reaches the second skid register over a long wire. The others are ``control_drain`` and
+  ``control_clear_error`` at the south slices (up to 396 ps) and ``apb_rdata[29]``. T23 ran
+  without the slice pin limit and the 140 um wire bound of trial D, which did not run with
+  the delay cells.
+- With the old aim and no post-route trim, every slice offset lies at least 5 ps inside its
+  limit (SS at worst -14.8 ps against 20, FF -5.6 ps against 15), but the aim is still the
+  constant from T17 (DR-50).
+
 Not checked
 -----------
 
-No trial was routed in detail, so the routed transition, hold and slice clock offsets, the
-ECO stage's counts and every sign-off figure wait for the full run.
+Only T23 was routed in detail, and without its ECO stage, so the ECO stage's counts and every
+sign-off figure wait for the full run, as do the routed figures of the committed flow, whose
+placement limits and sink moves differ from T23's.
 
 Review of the changes
 ---------------------

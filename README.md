@@ -67,7 +67,10 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   route, and no pin lies over the transition limit on the estimate in the placement trial
   with the final limits (T23, with the fanout bound alone: 13; T22: 171). These
   figures are not signed off: the next `make signoff` from an empty build folder gives the
-  routed ones. The table above still gives release 1.0's.
+  routed ones. T23 routed in detail in 8 rounds (17,923 violations in the first, T21
+  20,775) and, before any ECO stage, still had 847 hold endpoints under 10 ps at FF and 13
+  pins over the transition limit at SS on the trial's own extraction, so the post-route
+  stage is not yet small. The table above still gives release 1.0's.
 - Open: the slice clock balance still aims at constants from an earlier routed top and is
   trimmed after the route (DR-50); the top's hold margin in release 1.0 is +3.7 ps at FF (a
   scan hop in the crossbar); SRAM figures rest on the typical-only SRAM model
