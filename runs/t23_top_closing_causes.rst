@@ -424,6 +424,11 @@ copy of the release build folder:
 T23 routed, before an ECO stage
 -------------------------------
 
+.. image:: ../doc/images/gru_top_t23_routed.png
+
+*T23's routed database in its trial folder (``make picture``'s script on
+``5_2_route.odb``).*
+
 T23's routed database was extracted in the trial folder (the flow's extraction rules) and
 read with the flow constraints at both corners by the trials' script. These are not sign-off
 figures: sign-off extracts and times on its own.
