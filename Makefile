@@ -99,7 +99,7 @@ handoff:
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gru_top/gru_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gru_top/gru_top.spef
 	for mode in func shift; do \
-		$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/write_sdc.tcl \
+		$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/write_sdc.tcl SLICE_SDC_MODE=$$mode \
 			VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
 			VIEW_SDC=$(SLICE_ROOT)/constraints/gru_slice_$$mode.sdc \
 			VIEW_OUTPUT=$(SLICE_ROOT)/$(HANDOFF)/gru_slice/gru_slice_$$mode.sdc \
@@ -110,6 +110,7 @@ handoff:
 			VIEW_OUTPUT=$(HANDOFF)/gru_top/gru_top_$$mode.sdc \
 			RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF)
 	cd $(HANDOFF) && find gru_slice gru_top -type f | sort | xargs sha1sum >> MANIFEST.txt
 
 # Every level from a clean checkout to GDS, the sign-off command on each and

@@ -189,9 +189,9 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        error flag while the spine, which sees ``status_drop`` one cycle later, still counted
        it, so ``ERROR`` read 0 with ``DROP_COUNT`` at 1.
      - low
-     - The drop wins in both places. The spine clears its drop counter in the cycle that
-       lines up with the slice's flag, so ``ERROR[s]`` is 1 exactly when ``DROP_COUNT[s]``
-       has counted a drop since the clear.
+     - The drop wins in both places: a drop in the cycle in which the slice's flag clears
+       keeps the flag and is counted after the clear. The counter's alignment with the flag
+       is DR-54.
      - slice bench ``+test=heads`` (``control_clear_error`` in the cycle of a drop),
        ``+test=apb`` (``CLEAR_ERRORS`` during a stream of illegal beats, ``ERROR`` and
        ``DROP_COUNT`` compared in every read)
@@ -531,4 +531,25 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - low
      - The README's targets table gives both counts, and ``doc/integration.rst`` and the
        hand-off manifest name the dated views.
+     - ``make handoff`` in the full run
+   * - DR-54
+     - The spine cleared its drop counters in the cycle of ``clear_start``, while the slices'
+       error flags take the same clear three ``clk`` cycles later (``control_clear_error``
+       and the slice pin each register it, and ``status_drop`` is registered in the slice and
+       again as ``drop_seen``). An illegal beat 44 to 47 ``clk`` cycles after the start of a
+       ``CLEAR_ERRORS`` write left ``DROP_COUNT[s]`` at 1 and ``ERROR[s]`` at 0.
+     - medium
+     - The drop counters clear three cycles after ``clear_start`` (``clear_count_delay`` in
+       ``rtl/gru_top.sv``), so they discard exactly the drops whose flags the clear removes.
+     - ``+test=heads`` (one illegal beat in each of 64 successive ``clk`` cycles from the
+       start of a ``CLEAR_ERRORS`` write), on the RTL and on both netlists (gatesim)
+   * - DR-55
+     - ``make handoff`` wrote the slice's mode SDCs through the slice flow, whose
+       ``config.mk`` sets ``SLICE_SDC_MODE`` to ``flow``, so the handed-off
+       ``gru_slice_func.sdc`` left ``test_mode`` and ``scan_en`` free with a 750 ps input
+       budget, where the signed-off func timing holds them at 0.
+     - medium
+     - The hand-off run names the mode (``SLICE_SDC_MODE``), and
+       ``scripts/check_handoff_sdc.py`` stops ``make handoff`` unless each level's func SDC
+       holds both inputs at 0 and its shift SDC holds them at 1.
      - ``make handoff`` in the full run

@@ -105,6 +105,7 @@ module gru_top (
     logic [1:0]        core_command_data;
     logic              drain_start;
     logic              clear_start;
+    logic [1:0]        clear_count_delay;
     logic [1:0]        drain_state;
     logic [1:0]        drain_state_next;
     logic [3:0]        drain_done;
@@ -407,17 +408,23 @@ module gru_top (
             drain_done <= 4'b0000;
             control_drain <= 4'b0000;
             control_clear_error <= 4'b0000;
+            clear_count_delay <= 2'b00;
             core_idle <= 1'b0;
         end else begin
             drain_state <= drain_state_next;
             drain_done <= drain_state == DRAIN_START ? 4'b0000 : drain_done | done_seen;
             control_drain <= {4{drain_state_next == DRAIN_START}};
             control_clear_error <= {4{clear_start}};
+            clear_count_delay <= {clear_count_delay[0], control_clear_error[0]};
             core_idle <= core_ready && drain_state_next == DRAIN_IDLE;
         end
     end
 
-    // Count drops, beats and words
+    // Count drops, beats and words. The drop counters clear three cycles after
+    // clear_start, in the cycle in which drop_seen carries the last drop whose
+    // error flag the slices' clear removes (control_clear_error and the slice
+    // pin register each add a cycle, and the slice registers status_drop), so
+    // a count and its flag take a clear at the same drop.
     always_ff @(posedge clk) begin
         if (core_rst) begin
             drop_count <= '0;
@@ -425,7 +432,7 @@ module gru_top (
             word_count <= 32'd0;
         end else begin
             for (int s = 0; s < 4; s++) begin
-                drop_count[s] <= clear_start ? 32'd0 : drop_count[s] + 32'(drop_seen[s]);
+                drop_count[s] <= clear_count_delay[1] ? 32'd0 : drop_count[s] + 32'(drop_seen[s]);
                 beat_count[s] <= beat_count[s] + 32'(accepted_seen[s]);
             end
             word_count <= word_count + 32'(transferred_seen);

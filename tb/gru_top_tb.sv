@@ -1155,6 +1155,60 @@ module gru_top_tb;
             end
         end
         illegal_slices = 4'b0000;
+
+        // Sweep one illegal beat across a CLEAR_ERRORS write, one clk cycle further each time.
+        // Whichever side of the clear the drop falls on, ERROR and DROP_COUNT must agree.
+        $display("cycle %0d: one illegal beat in each cycle around CLEAR_ERRORS", cycle);
+        begin
+            logic [31:0] drop_count;
+            int cleared;
+            int counted;
+
+            cleared = 0;
+            counted = 0;
+            stop_sources();
+            for (int offset = 0; offset < 64; offset++) begin
+                int s;
+                s = offset % 4;
+                fork
+                    expect_write(ADDR_CONTROL, 32'h2, 0);
+                    begin
+                        repeat (offset) @(posedge clk);
+                        directed[s].push_back(break_beat(make_beat(random_line(0), 4'hF, 4, pick_row(0), 12'd0, 0)));
+                        source_route[s] = ROUTE_FIXED;
+                        source_slice[s] = 3 - s;
+                        source_rate[s] = 100;
+                        source_left[s] = 1;
+                    end
+                join
+                wait_sources_done(200);
+                repeat (40) @(posedge clk);
+                repeat (SNAPSHOT_AGE_PCLK) @(posedge pclk);
+                apb_read(ADDR_DROP_COUNT + 12'(4 * (3 - s)), drop_count, slverr);
+                apb_read(ADDR_STATUS, status, slverr);
+                if (drop_count > 1 || status[4 + 3 - s] != (drop_count != 0)) begin
+                    fail($sformatf("illegal beat %0d clk cycles after a CLEAR_ERRORS write started: DROP_COUNT[%0d] %0d, STATUS %08x",
+                                   offset, 3 - s, drop_count, status));
+                end
+                if (drop_count == 0) begin
+                    cleared++;
+                end else begin
+                    counted++;
+                end
+
+                // Clear again for the next offset
+                expect_write(ADDR_CONTROL, 32'h2, 0);
+                repeat (SNAPSHOT_AGE_PCLK) @(posedge pclk);
+            end
+            for (int i = 0; i < 4; i++) begin
+                drops[i] = 0;
+                error_flags[i] = 0;
+            end
+            $display("cycle %0d: %0d drops cleared and %0d counted across the clear", cycle, cleared, counted);
+            if (cleared == 0 || counted == 0) begin
+                fail("the sweep of illegal beats never crossed the clear");
+            end
+        end
     endtask
 
     // Register map, responses and counters
