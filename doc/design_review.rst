@@ -539,8 +539,12 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        again as ``drop_seen``). An illegal beat 44 to 47 ``clk`` cycles after the start of a
        ``CLEAR_ERRORS`` write left ``DROP_COUNT[s]`` at 1 and ``ERROR[s]`` at 0.
      - medium
-     - The drop counters clear three cycles after ``clear_start`` (``clear_count_delay`` in
-       ``rtl/gru_top.sv``), so they discard exactly the drops whose flags the clear removes.
+     - The drop counters take the clear four cycles after ``clear_start``
+       (``clear_count_delay`` in ``rtl/gru_top.sv``) and restart from the drop that the flag
+       keeps, so they discard exactly the drops whose flags the clear removes. The snapshot's
+       error flags pass one more register (``error_counted``), so that they lag the flags as
+       much as the counts lag ``status_drop`` and one snapshot's flags and counts agree in
+       every ``clk`` cycle, not only once a new drop has been counted.
      - ``+test=heads`` (one illegal beat in each of 64 successive ``clk`` cycles from the
        start of a ``CLEAR_ERRORS`` write), on the RTL and on both netlists (gatesim)
    * - DR-55

@@ -89,6 +89,7 @@ module gru_top (
 
     logic [3:0]        ready_seen;
     logic [3:0]        error_seen;
+    logic [3:0]        error_counted;
     logic [3:0]        drop_seen;
     logic [3:0]        done_seen;
     logic [3:0]        accepted_seen;
@@ -105,7 +106,7 @@ module gru_top (
     logic [1:0]        core_command_data;
     logic              drain_start;
     logic              clear_start;
-    logic [1:0]        clear_count_delay;
+    logic [2:0]        clear_count_delay;
     logic [1:0]        drain_state;
     logic [1:0]        drain_state_next;
     logic [3:0]        drain_done;
@@ -408,31 +409,36 @@ module gru_top (
             drain_done <= 4'b0000;
             control_drain <= 4'b0000;
             control_clear_error <= 4'b0000;
-            clear_count_delay <= 2'b00;
+            clear_count_delay <= 3'b000;
             core_idle <= 1'b0;
         end else begin
             drain_state <= drain_state_next;
             drain_done <= drain_state == DRAIN_START ? 4'b0000 : drain_done | done_seen;
             control_drain <= {4{drain_state_next == DRAIN_START}};
             control_clear_error <= {4{clear_start}};
-            clear_count_delay <= {clear_count_delay[0], control_clear_error[0]};
+            clear_count_delay <= {clear_count_delay[1:0], control_clear_error[0]};
             core_idle <= core_ready && drain_state_next == DRAIN_IDLE;
         end
     end
 
-    // Count drops, beats and words. The drop counters clear three cycles after
-    // clear_start, in the cycle in which drop_seen carries the last drop whose
-    // error flag the slices' clear removes (control_clear_error and the slice
-    // pin register each add a cycle, and the slice registers status_drop), so
-    // a count and its flag take a clear at the same drop.
+    // Count drops, beats and words. A slice sets its error flag in the cycle of
+    // its status_drop pulse and clears it three cycles after clear_start
+    // (control_clear_error and the slice pin each register the clear). The
+    // drop counters take the clear a cycle later, when drop_seen carries the
+    // drop that the flag keeps: they restart from that drop and discard every
+    // earlier one. The snapshot's error flags (error_counted) lag the flags by
+    // as much as the counts lag status_drop, so the flags and counts of one
+    // snapshot agree in every cycle.
     always_ff @(posedge clk) begin
         if (core_rst) begin
+            error_counted <= 4'b0000;
             drop_count <= '0;
             beat_count <= '0;
             word_count <= 32'd0;
         end else begin
+            error_counted <= error_seen;
             for (int s = 0; s < 4; s++) begin
-                drop_count[s] <= clear_count_delay[1] ? 32'd0 : drop_count[s] + 32'(drop_seen[s]);
+                drop_count[s] <= clear_count_delay[2] ? 32'(drop_seen[s]) : drop_count[s] + 32'(drop_seen[s]);
                 beat_count[s] <= beat_count[s] + 32'(accepted_seen[s]);
             end
             word_count <= word_count + 32'(transferred_seen);
@@ -440,7 +446,7 @@ module gru_top (
     end
 
     // Send snapshots to the register file
-    assign snapshot_source = {word_count, beat_count, drop_count, error_seen};
+    assign snapshot_source = {word_count, beat_count, drop_count, error_counted};
 
     gru_cdc_handshake #(
         .WIDTH(292)
