@@ -185,9 +185,9 @@ There is no required order between the two resets. After ``rst_n`` rises, events
 this order:
 
 #. The core's synchronizer and one pipeline register release the slices' ``rst_n`` pins.
-#. Each slice clears its accumulators (512 cycles with two banks, about 520 ``clk`` cycles
-   in all).
-#. ``CORE_READY`` rises, and then the ``ret<n>_ready`` outputs.
+#. Each slice clears its accumulators.
+#. ``CORE_READY`` rises, and then the ``ret<n>_ready`` outputs, within the time that
+   ``interface.rst`` gives (Core reset alone).
 
 While ``rst_n`` is low, ``ret<n>_ready`` and ``wb_valid`` are 0 from the falling edge of the
 pin on, and the dense-vector bus keeps passing vectors. After ``presetn`` rises, ``apb_ready``

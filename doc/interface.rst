@@ -197,10 +197,11 @@ the first cycle of the access phase. A read returns its data on ``apb_rdata`` in
 where ``apb_ready`` is 1. ``apb_slverr`` is only meaningful while ``apb_ready`` is 1.
 
 The dense-vector bus has no ready. ``dense_out_valid[c]`` equals ``dense_in_valid[c]`` two
-cycles earlier, in every mode and during a reset of either domain. When it is 1,
+cycles earlier, in mode ``func`` and during a reset of either domain. When it is 1,
 ``dense_out_data`` carries the vector that came in two cycles earlier. While it is 0, the data
 holds the last valid vector of that column. The bus has no reset, so after power-up
-``dense_out_valid`` is defined two cycles after ``dense_in_valid`` is.
+``dense_out_valid`` is defined two cycles after ``dense_in_valid`` is. In mode ``shift`` the
+stage registers are part of the scan chains, and the bus carries no vectors.
 
 Registers
 ---------
@@ -280,13 +281,14 @@ Drain
 When ``DRAIN`` is accepted, ``DRAIN_BUSY`` reads 1 from the next access on. The command
 reaches the core, every ``ret<n>_ready`` falls, and every beat that a return port took before
 is accumulated. Then each slice reads its 1,024 words in increasing word order, offers each
-one on the writeback port and writes zero in its place. The unit drains in about 4,100
-cycles when ``wb_ready`` stays 1.
+one on the writeback port and writes zero in its place. When ``wb_ready`` stays 1, the last
+word is taken at most 4,200 cycles after the ``DRAIN`` write completes.
 
 The drain is complete when every slice has sent its last word, the drain buffers and the
 writeback skid buffer are empty and the last word was taken with ``wb_valid`` and
-``wb_ready``. Only then do the ``ret<n>_ready`` rise again and ``DRAIN_BUSY`` fall (after
-the synchronizer). A drain moves exactly 4,096 words, each once, and ``WORD_COUNT`` grows by
+``wb_ready``. The ``ret<n>_ready`` rise within three cycles after the last word is
+taken, and a ``STATUS`` read that completes four ``pclk`` cycles after it or later shows
+``DRAIN_BUSY`` at 0. A drain moves exactly 4,096 words, each once, and ``WORD_COUNT`` grows by
 4,096. The words of one slice leave in increasing word order. The interleaving of the four
 slices on the writeback port is set by the round-robin arbiter and is not specified.
 
@@ -295,7 +297,8 @@ is set by the accepted write and cleared once the command handshake has returned
 is extended by two ``pclk`` cycles. The core acknowledges one ``clk`` cycle after it takes
 the command, so ``core_idle_sync`` has fallen before the extension ends. The ``clk`` level ``core_idle`` is 0 from the arrival of the
 command until the drain is complete, and also while the core is in reset or clearing. It
-reaches ``pclk`` through a synchronizer that only the APB reset resets, to 0. So
+reaches ``pclk`` through a synchronizer that only the APB reset resets, to 0, so ``STATUS``
+shows ``CORE_READY`` and ``core_idle`` at most three ``pclk`` cycles late. So
 ``DRAIN_BUSY`` never reads 0 between the write and the end of the drain.
 
 Counter snapshots
@@ -306,7 +309,7 @@ sends it to ``pclk`` through a handshake that runs continuously. A read returns 
 snapshot that has arrived, never a value torn across a carry. All fields of one snapshot come
 from the same ``clk`` cycle, so ``STATUS.ERROR`` and the counters are consistent within it,
 although two reads of different registers can come from different snapshots. A snapshot is
-at most about six ``pclk`` cycles old. After a reset of either domain the counter fields and
+at most seven ``pclk`` cycles old when the read completes. After a reset of either domain the counter fields and
 ``ERROR`` read 0 until the first snapshot after it has arrived.
 
 Slice ports
@@ -383,15 +386,19 @@ comes from a flip-flop.
    * - ``control_clear_error``
      - in
      - 1
-     - one-cycle pulse, clear ``status_error``
+     - one-cycle pulse, clear ``status_error``. A ``status_drop`` two or more cycles after the
+       pulse leaves ``status_error`` at 1; the pulse clears the flag of earlier drops.
    * - ``status_ready``
      - out
      - 1
-     - level, the post-reset clear is done, 0 during reset and clear
+     - level, the post-reset clear (512 cycles with ``BANKS`` = 2, 256 with ``BANKS`` = 4) is
+       done; it rises at most 520 or 260 cycles after ``rst_n`` rises, and is 0 during reset
+       and clear
    * - ``status_busy``
      - out
      - 1
-     - level, a beat is in the pipeline or a drain or clear is running
+     - level, 1 from the ``clk`` edge after a beat is taken until the edge that commits its
+       partial sum, 14 cycles after the take, and while a drain or the clear runs
    * - ``status_drain_done``
      - out
      - 1
@@ -399,7 +406,8 @@ comes from a flip-flop.
    * - ``status_error``
      - out
      - 1
-     - sticky, a beat was dropped by the rule check
+     - sticky, a beat was dropped by the rule check; rises in the cycle of the first
+       ``status_drop`` pulse
    * - ``status_drop``
      - out
      - 1
@@ -415,20 +423,24 @@ comes from a flip-flop.
    * - ``dense_out_valid``
      - out
      - 1
-     - ``dense_in_valid`` one cycle later
+     - ``dense_in_valid`` one cycle later, in mode ``func``
    * - ``dense_out_data``
      - out
      - 256
-     - ``dense_in_data`` one cycle later, held while valid is 0
+     - ``dense_in_data`` one cycle later, held while valid is 0, in mode ``func``. In mode
+       ``shift`` the stage registers shift their scan chain.
 
 The beat port is valid/ready with the rules above. The slice takes at most one beat in any
-two consecutive cycles, and ``beat_ready`` is 0 while ``rst_n`` is 0, while clearing and from
-at most two cycles after ``control_drain`` until ``status_drain_done``.
+two consecutive cycles. ``beat_ready`` is 0 from the second ``clk`` edge after ``rst_n`` falls
+(the pin is registered) until the clear ends, and from at most two cycles after
+``control_drain`` until ``status_drain_done``.
 
 The drain port is credit-based. The slice holds 2 credits after reset. It spends one for each
-cycle with ``drain_valid`` = 1, gains one for each ``drain_credit`` pulse and never sends
-without a credit, so it never holds more than 2. ``drain_valid`` is a one-cycle transfer with
-no ready, and the spine must take the word. ``control_drain`` while a drain runs is ignored.
+cycle with ``drain_valid`` = 1, gains one for each cycle with ``drain_credit`` at 1 and never
+sends without a credit, so it never holds more than 2. ``drain_valid`` is a one-cycle transfer
+with no ready, and the spine must take the word. A ``control_drain`` after the one that starts a
+drain is ignored until two cycles before ``status_drain_done``; a later one starts the next
+drain.
 
 Where requests meet
 -------------------
@@ -471,25 +483,26 @@ slot is the two-cycle interval in which a bank reads one word for one beat.
    * - Any read during a drain
      - Normal response. ``DRAIN_BUSY`` reads 1.
    * - A command write while an earlier command is still crossing to ``clk``
-     - The write is held with wait states until the earlier command has reached the core,
-       at most about ten ``pclk`` cycles. Each accepted command then acts once, in the
-       order of the writes.
+     - The write is held until the earlier command has reached the core, so it completes
+       with at most five wait states. Each accepted command then acts once, in the order of
+       the writes.
    * - ``CLEAR_ERRORS`` and a dropped beat in the same ``clk`` cycle
      - The drop wins. The slice's error flag stays 1 and ``DROP_COUNT`` counts that drop
        after the clear. Drops in earlier cycles are cleared and drops in later cycles are
        counted. ``ERROR[s]`` is 1 exactly when ``DROP_COUNT[s]`` has counted a drop since the
        last clear (until the counter wraps).
    * - ``CLEAR_ERRORS`` relative to drops near the APB write
-     - The clear acts in one ``clk`` cycle, within about ten ``pclk`` cycles after the write
-       completes. Drops before the write completes are cleared, drops more than ten ``pclk``
-       cycles after it are counted, and drops in between can fall on either side.
+     - The clear acts in one ``clk`` cycle, within five ``pclk`` cycles after the write
+       completes. Drops before the write completes are cleared, drops more than five
+       ``pclk`` cycles after it are counted, and drops in between can fall on either side.
    * - A counter read across a carry
      - The whole 32-bit value comes from one snapshot and is never torn.
    * - Status read in the first access after a ``DRAIN`` write
      - ``DRAIN_BUSY`` reads 1 (from the pending bit).
    * - A command during a core reset or the clear after it
-     - ``CORE_READY`` reads 0, the command completes with ``apb_slverr`` = 1 and has no
-       effect.
+     - From at most four ``pclk`` cycles after ``rst_n`` falls until the clear ends,
+       ``CORE_READY`` reads 0 and a command completes with ``apb_slverr`` = 1 and has no
+       effect. A command accepted before then is discarded.
    * - A transfer on a return port during a core reset or clear
      - None can happen, because ``ret<n>_ready`` is 0.
    * - An APB access while ``presetn`` or its synchronized copy is low
@@ -517,11 +530,12 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
   taken is lost.
 - A command that was crossing to ``clk`` is discarded, and its pending bit clears.
 - The dense-vector bus keeps passing vectors, two cycles from input to output.
-- After ``rst_n`` rises, every slice clears its accumulators to 0 (512 cycles with two banks,
-  about 520 cycles in all). ``CORE_READY`` then rises, and after it the ``ret<n>_ready``.
-- On APB, ``CORE_READY`` reads 0 and ``DRAIN_BUSY`` reads 1 from the time the reset reaches
-  ``pclk`` until the clear ends. Then ``DRAIN_BUSY`` reads 0, so it is never stuck. Commands
-  that need the core complete with ``apb_slverr`` = 1. The snapshot fields read 0 until the
+- After ``rst_n`` rises, every slice clears its accumulators to 0. ``CORE_READY`` then rises,
+  and after it the ``ret<n>_ready``, at most 525 cycles after ``rst_n`` rises.
+- On APB, ``CORE_READY`` reads 0 and ``DRAIN_BUSY`` reads 1 until the clear ends, from the
+  time given in `Where requests meet`_ (a command during a core reset). Then ``DRAIN_BUSY``
+  reads 0, so it is never stuck. Commands that need the core complete with
+  ``apb_slverr`` = 1 in that time. The snapshot fields read 0 until the
   first snapshot after the reset.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
@@ -537,7 +551,8 @@ APB reset alone (``presetn`` low, ``rst_n`` high):
 - The first access after the reset sees ``CORE_READY`` and ``DRAIN_BUSY`` as they are in the
   core. To make that so, ``apb_ready`` stays 0 for two more ``pclk`` cycles after the
   synchronized reset ends, until the status synchronizers hold values taken after the reset.
-  Counter fields and ``ERROR`` read 0 until the first snapshot has arrived.
+  Counter fields and ``ERROR`` read 0 until the first snapshot has arrived, at most five
+  ``pclk`` cycles after ``presetn`` rises, so the first access can still read 0 there.
 
 Both resets together: everything resets. The post-reset clear runs, and the first command can
 be accepted once ``CORE_READY`` reads 1.

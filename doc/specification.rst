@@ -211,9 +211,8 @@ A drain runs as follows. The accepted ``DRAIN`` command crosses to ``clk``, ever
 ``control_drain`` to every slice. Each slice waits until its pipeline is empty, then reads,
 sends and clears its words 0 to 1,023. The drain is complete when every slice has pulsed
 ``status_drain_done``, every drain buffer and the writeback skid buffer are empty and the last
-word was taken with ``wb_valid`` and ``wb_ready``. At one word a cycle the unit drains in about
-4,100 cycles. The register map, ``DRAIN_BUSY`` and the outcome of every collision with a drain
-are in ``interface.rst``.
+word was taken with ``wb_valid`` and ``wb_ready``. The drain's length, the register map,
+``DRAIN_BUSY`` and the outcome of every collision with a drain are in ``interface.rst``.
 
 Latency and throughput
 ----------------------
