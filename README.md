@@ -49,6 +49,15 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
 
 ## Status
 
+- **The RTL has changed since release 1.0, and the new top is not yet signed off.** The drop
+  counters now take `CLEAR_ERRORS` with the slices' error flags, and the snapshot's error
+  flags lag as much as the counts (DR-54); `make handoff` writes the slice's func SDC in mode
+  func and checks both levels' mode SDCs (DR-55). The table below gives release 1.0's
+  layouts, whose spine predates DR-54. The rebuild (runs/s16_t24_clear_race.rst): the slice,
+  S16, reads SIGNOFF PASS with every figure equal to S15's (the slice RTL did not change); the
+  top, T24 at commit 98d619b, is routed with no violations and stopped in its ECO stage, with
+  no sign-off, views or hand-off yet. The next `make signoff` in the same build folder resumes
+  there.
 - **Release 1.0 is commit 4d04135** (tag `v1.0`). Its layouts and figures are those of the
   release run at fcd0851, which differs from it only in documents and in the hand-off
   manifest's wording; `make handoff` at 4d04135 wrote the views (runs/release_1_0.rst).
