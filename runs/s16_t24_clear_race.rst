@@ -11,7 +11,7 @@ at the committed thread counts (slice 8, top 12).
 Where this record stops
 -----------------------
 
-T24 reached the top's ECO stage. The session ended before that stage, the top's views, the
+T24 was stopped in the top's ECO stage, before that stage, the top's views, the
 top's sign-off and its own checks had run, so **the top is not signed off at this commit**.
 The figures below are the flow's own, on the flow constraints, and name their stage.
 
@@ -99,8 +99,8 @@ T24's router violations by round: 18,757, 3,470, 2,885, 219, 75, 37, 23, 18, 17,
 5, 0 (1 h 19 min at 12 threads, peak 22.5 GB). Wall times: synthesis 1 min, global placement
 8 min, resize 4 min, detailed placement 4 min, tree stage 19 min 30 s, global route 15 min.
 The tree stage's scan restitch left 2,010 hops between leaf nets (260 between clock gates)
-and made 1,576 return port input buffers HB4xp67. The ECO stage had started when the session
-ended.
+and made 1,576 return port input buffers HB4xp67. The ECO stage had started when the run
+was stopped.
 
 Next
 ----
