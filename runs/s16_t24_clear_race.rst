@@ -11,8 +11,8 @@ at the committed thread counts (slice 8, top 12).
 Where this record stops
 -----------------------
 
-T24 was stopped in the top's ECO stage, before that stage, the top's views, the
-top's sign-off and its own checks had run, so **the top is not signed off at this commit**.
+T24 was stopped in the top's ECO stage, before that stage, the top's views, the top's
+sign-off and its own checks had finished, so **the top is not signed off at this commit**.
 The figures below are the flow's own, on the flow constraints, and name their stage.
 
 RTL
