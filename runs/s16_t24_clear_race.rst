@@ -8,12 +8,17 @@ folder: S16 is the slice (``make slice-views`` at commit 00243e2, whose slice in
 those of 98d619b), T24 the top (``make signoff`` at commit 98d619b, started 09:43). Both ran
 at the committed thread counts (slice 8, top 12).
 
-Where this record stops
------------------------
+Result
+------
 
-T24 was stopped in the top's ECO stage, before that stage, the top's views, the top's
-sign-off and its own checks had finished, so **the top is not signed off at this commit**.
-The figures below are the flow's own, on the flow constraints, and name their stage.
+T24 was stopped in the top's ECO stage at commit 98d619b, and ``make signoff`` ran again in
+the same build folder at commit 894cb28, which keeps every stage through the top's detailed
+route (the stamps kept 19 of 22 stages; only the ECO stage's hook changed) and adds to
+the ECO stage only. The slice, S16, reads **SIGNOFF PASS** again. The top, T24, reads
+**SIGNOFF FAIL on one item**: one register's clock pin has a transition of 84.9 ps at TT, over
+the 60 ps limit (``clocks``). Every other item of the top's sign-off passes, gate-level
+simulation of the ``heads`` run on the netlists included, and so does every own check and
+``make handoff``. **The top is not signed off at this commit.**
 
 RTL
 ---
@@ -102,8 +107,102 @@ The tree stage's scan restitch left 2,010 hops between leaf nets (260 between cl
 and made 1,576 return port input buffers HB4xp67. The ECO stage had started when the run
 was stopped.
 
+T24, the ECO stage
+------------------
+
+The first two runs of the stage (at 98d619b and 82dcbf5) both ended their first route at 690
+violations. The router stopped in its third round on a pin without access (DRT-1231:
+``u_drain_arbiter.g_buffer[0].first_entry[74]$_DFF_P_/SE``), and the stage's retry in the same
+session unrouted that net and ran the router again. It stopped a second time
+(``u_return_xbar.g_slice[0].g_entry[1].stored[304]$_DFF_P_/SI``), and the third route then
+stayed at 690 violations from round 4 to round 30: 609 metal spacing (265 against VDD and
+239 against VSS), 54 shorts and 27 others, on M1 to M4, many on clock root nets and new
+hold buffers. The stage checked only that every net was routed, so it went on to its
+transition buffers. T15 had stopped at 723 violations in the same way. The second run was
+stopped there.
+
+Commit 894cb28 names both pins in ``flow/gru_top/eco_stage.tcl``, so their nets lose their
+wires before the first route. It also wraps ``detailed_route`` for the stage. A route that
+stops ends the session with no retry in it, and a route that leaves violations in its report
+stops the stage. In a stub trial the wrapper stopped on a route with violations, on a route
+that wrote no report and on a DRT-1231 error, and it passed on a clean report. The stage at
+894cb28::
+
+    [INFO FLW-1401] Routed:  worst slack max -21.5  tns max -246.9  worst slack min 3.2
+    [INFO FLW-1402] 85 cells swapped from R to L on max paths in 1 rounds.
+    [INFO FLW-1402] 3 cells swapped from L to R on min paths in 1 rounds.
+    [INFO FLW-1411] 7 buffers inserted on long port nets.
+    [INFO FLW-1412] 199 hold buffers inserted in 2 rounds.
+    [INFO FLW-1414] 415 nets touched, 209 of them lost their wires.
+    router: 823, 346, 334, 8, 0 violations
+    [INFO FLW-1417] After the buffers, worst max slack 28.9 ps, worst min slack 9.2 ps
+    [INFO FLW-1446] clkbuf_slice_u_slice_se to BUFx12_ASAP7_75t_R: u_slice_se at slow -11.0 ps, fast -4.3 ps
+    [INFO FLW-1429] 12 buffers inserted for transition.
+    router: 222, 7, 0 violations
+    [INFO FLW-1417] After the transition buffers, worst max slack 29.1 ps at u_return_xbar.g_slice[2].g_entry[2].stored[242]$_DFF_P_/D.
+    [INFO FLW-1417] After the transition buffers, worst min slack 0.3 ps at u_return_xbar.g_port[0].second_entry[44]$_DFF_P_/D.
+
+The routed database before the stage read -21.5 ps of setup on the stage's own extraction,
+against +26.3 ps at the end of global routing. The stage took 1 h 27 min (5,223 s, peak
+24.2 GB at 12 threads). The finish stages and the three views then took 14 min
+(``top_views`` step 6,080 s in all).
+
+T24, sign-off and checks
+------------------------
+
+``make signoff`` at 894cb28 (started 17:05, ended 19:32); step times from
+build/signoff_steps/times.csv:
+
+================  ========  =====================================================
+step              time      result
+================  ========  =====================================================
+slice_views       17 s      passed (views up to date)
+signoff_slice     17 min    SIGNOFF PASS, 28 passed
+floorplan, scan,  2 min     passed (slice)
+targets
+top_views         1 h 41 m  passed (ECO stage, finish, views)
+signoff_top       44 min    **SIGNOFF FAIL**: 28 passed, failed ``clocks``
+top checks        beside    floorplan, scan (41 of 41 chains), scan_map, scan_func,
+                            flat_timing, targets, xcheck, latency: all passed
+ir_split          0 s       passed: 0.598% slice, 0.585% top, 1.183% in all
+handoff           2 min     passed; ``check_handoff_sdc`` passes for all four files
+================  ========  =====================================================
+
+The top's sign-off::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 84.938 ps (at most 60), u_return_xbar.g_slice[1].presented$_SDFF_PP0_/CLK; 1 of 10317 pins over
+            fail slew/shift/TT: 84.938 ps (at most 60), u_return_xbar.g_slice[1].presented$_SDFF_PP0_/CLK; 1 of 10317 pins over
+    PASS  gatesim      20 of 20 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... setup_slack_ns=0.02908 hold_slack_ns=0.000737 ... power_mw=121.6 ...
+    SIGNOFF FAIL gru_top (not signed off): 28 passed; failed: clocks
+
+Other figures from the report: setup +29.1 ps at func SS (worst path from ``rst_n`` to
+``ret2_ready``), hold +0.7 ps at func FF (``ret0_beat[44]`` to
+``u_return_xbar.g_port[0].second_entry[44]``), clock skew 66.5 ps, port skew 42.4 ps, IR drop
+0.585% (4.1 mV), 35,708 placed cells, wire length 592,719 um, power 121.6 mW at TT. The
+``--record`` run wrote these figures to runs/signoff.csv, although the level failed. Flat
+timing of both levels reads func SS setup +19.5 ps and func FF hold +0.7 ps (T22: +3.7 ps).
+The slice clock offsets are -15.1 to -1.4 ps at SS and -4.7 to +4.2 ps at FF. The 40 ``clk``
+scan chains hold 621 to 622 flip-flops (mean 621.1).
+
+The pin over the transition limit: the tree stage hung the flip-flop
+``u_return_xbar.g_slice[1].presented`` at (127.8, 68.9) um straight on the second-level tree
+net ``clknet_2_1__leaf_clk_regs``. Seven leaf buffers and the balancing inverter
+``clkload1`` share that net, and its driver ``clkbuf_2_1__f_clk_regs`` stands at (153.1,
+103.4) um. The flip-flop sits on that net in ``4_1_cts.odb`` already, so the tree stage made
+the connection, not the ECO stage. Whether the tree builder or one of the tree-stage hooks
+made it has not been traced. No later stage looks at a clock pin's transition at TT.
+
 Next
 ----
 
-``make signoff`` again in the same build folder: it keeps the stages above and runs the top's
-ECO stage, views, sign-off and checks, then ``make handoff``.
+* The flip-flop goes onto a leaf net. This is done either at the tree stage, where the cause
+  lies, which means rebuilding the top from its tree (about 4 h), or by a scripted change in
+  the ECO stage (about 2 h 30 min with sign-off). After that the top's sign-off runs again.
+* The top's hold margin is +0.7 ps at FF on a return-port input, both in sign-off and in flat
+  timing. The ECO stage aims at 10 ps of hold on the flow's constraints, and its transition
+  buffers took the flow's own figure from 9.2 to 0.3 ps.

@@ -8,11 +8,11 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top routed, run T22](doc/images/gru_top_routed.png)
+![gru_top routed, run T24](doc/images/gru_top_routed.png)
 
-*`gru_top` routed (run T22, the final database of the `make signoff` run of commit 0beddf4):
-four slice copies, R0 in the west column and MY in the east, the spine up the middle, return
-ports on the south edge and writeback on the north.*
+*`gru_top` routed (run T24, the final database of the `make signoff` run of commit 894cb28,
+not signed off): four slice copies, R0 in the west column and MY in the east, the spine up the
+middle, return ports on the south edge and writeback on the north.*
 
 ## Targets
 
@@ -49,15 +49,35 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
 
 ## Status
 
-- **The RTL has changed since release 1.0, and the new top is not yet signed off.** The drop
-  counters now take `CLEAR_ERRORS` with the slices' error flags, and the snapshot's error
-  flags lag as much as the counts (DR-54); `make handoff` writes the slice's func SDC in mode
-  func and checks both levels' mode SDCs (DR-55). The table below gives release 1.0's
-  layouts, whose spine predates DR-54. The rebuild (runs/s16_t24_clear_race.rst): the slice,
-  S16, reads SIGNOFF PASS with every figure equal to S15's (the slice RTL did not change); the
-  top, T24 at commit 98d619b, is routed with no violations and stopped in its ECO stage, with
-  no sign-off, views or hand-off yet. The next `make signoff` in the same build folder resumes
-  there.
+- **The RTL has changed since release 1.0, and the new top is not signed off: one clock pin
+  of T24 misses the transition limit.** The drop counters now take `CLEAR_ERRORS` with the
+  slices' error flags, and the snapshot's error flags lag as much as the counts (DR-54).
+  `make handoff` writes the slice's func SDC in mode func and checks both levels' mode SDCs
+  (DR-55). The `make signoff` run of commit 894cb28 (runs/s16_t24_clear_race.rst) built both
+  levels on this RTL:
+  - The slice, S16, reads SIGNOFF PASS, with every figure equal to S15's.
+  - The top, T24, reads SIGNOFF FAIL on `clocks` alone. The clock pin of
+    `u_return_xbar.g_slice[1].presented` switches in 84.9 ps at TT, against a limit of
+    60 ps, because the tree stage hung that flip-flop on a second-level tree net. The
+    other 28 items pass: setup +29.1 ps at SS and hold +0.7 ps at FF, DRC and LVS, and the
+    `heads` run at gate level.
+  - Every own check passes: flat timing, the slice clock offsets, 41 of 41 scan chains,
+    the IR split at 1.18%, and xcheck and latency.
+  - `make handoff` writes a slice func SDC that holds `test_mode` and `scan_en` at 0.
+
+  The table above still gives release 1.0's figures (S15 and T22), which are signed off. Its
+  spine predates DR-54. The picture shows T24.
+- Open on T24:
+  - The clock pin above must move onto a leaf net, and the top's sign-off must run again.
+  - The top's hold margin is +0.7 ps at FF on a return-port input (T22: +3.7 ps).
+  - One mutant survives in the new RTL's draw and is not listed in tb/README.rst:
+    `gru_top.sv:406 drain_done[1]` inverted. No bench run checks that no word follows the
+    end of a drain.
+- Since T24, the top's ECO stage names the two pins where the router found no access in
+  T24 (DRT-1231), so that their nets lose their wires before the first route. A route that
+  stops now ends the stage with no retry in the same session. Such a retry had left the
+  router at 690 violations, and the stage had gone on. A route that leaves violations also
+  ends the stage.
 - **Release 1.0 is commit 4d04135** (tag `v1.0`). Its layouts and figures are those of the
   release run at fcd0851, which differs from it only in documents and in the hand-off
   manifest's wording; `make handoff` at 4d04135 wrote the views (runs/release_1_0.rst).
@@ -65,21 +85,17 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   build folder, `signoff run --release` read SIGNOFF PASS at both levels (slice 28 checks,
   top 29, each figure matching the committed record), every own check passed, and
   `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
-- Signed off: both levels, every target in the table above. `signoff/pending` is empty.
+- Signed off in release 1.0: both levels, every target in the table above. `signoff/pending`
+  is empty.
 - The release run's `lock` check found no locked limits beside the clone to compare with
   (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS. A clone
   into which the locked limits are copied compares them in the run itself.
 - **Not yet released: the top's flow as it stands.** Since release 1.0 the top's flow fixes
   its hold buffers, its congestion and its transition at their causes (runs/t23_top_closing_causes.rst,
-  DR-47 to DR-49). On trial T23, judged at global route, the tree stage inserts 1,871 delay
-  cells (2,190 with the committed hooks on T23's placement) where T22's inserted 8,589 buffers, global routing ends with no overflow after every
-  route, and no pin lies over the transition limit on the estimate in the placement trial
-  with the final limits (T23, with the fanout bound alone: 13; T22: 171). These
-  figures are not signed off: the next `make signoff` from an empty build folder gives the
-  routed ones. T23 routed in detail in 8 rounds (17,923 violations in the first, T21
-  20,775) and, before any ECO stage, still had 847 hold endpoints under 10 ps at FF and 13
-  pins over the transition limit at SS on the trial's own extraction, so the post-route
-  stage is not yet small. The table above still gives release 1.0's.
+  DR-47 to DR-49). T24 is its first run through to sign-off. Its tree stage inserted 917
+  hold cells (T22: 8,589), and global routing ended with no overflow. The router was clean
+  after 14 rounds, and the ECO stage added 199 hold buffers and 12 transition buffers
+  (runs/s16_t24_clear_race.rst).
 - Open: the slice clock balance still aims at constants from an earlier routed top and is
   trimmed after the route (DR-50); the top's hold margin in release 1.0 is +3.7 ps at FF (a
   scan hop in the crossbar); SRAM figures rest on the typical-only SRAM model
