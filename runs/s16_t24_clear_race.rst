@@ -197,12 +197,28 @@ net ``clknet_2_1__leaf_clk_regs``. Seven leaf buffers and the balancing inverter
 the connection, not the ECO stage. Whether the tree builder or one of the tree-stage hooks
 made it has not been traced. No later stage looks at a clock pin's transition at TT.
 
+Cause and mend of the clock pin
+-------------------------------
+
+The top's tree-stage hook (``flow/gru_top/post_cts.tcl``) moves each register or clock gate that
+stands more than 40 um from its driving buffer onto the nearest leaf of its tree. It searched
+only the leaf nets (``clknet_leaf_*``), so it never saw a register on a net above the leaves.
+The next commit searches those nets too. It was judged at the tree stage alone, in a scratch
+run of ``do-4_1_cts`` on T24's ``3_place.odb`` at 12 threads. The hook moved five sinks: the
+four that T24 moved, and ``u_return_xbar.g_slice[1].presented`` from
+``clknet_2_1__leaf_clk_regs`` to ``clknet_leaf_43_clk_regs``, 14 um away. Nothing else moved.
+The stage's hold repair then found 2,181 endpoints (T24: 2,185), and its last line reads
++0.3% area and +10.0 ps (T24 the same). Its buffer column ends at 154, against T24's 917, and
+the per-iteration counts in the two logs agree up to iteration 2,200. The difference in the
+final count was not traced.
+That commit has not been routed or signed off. A ``make signoff`` in this build folder redoes
+the top from its tree stage.
+
 Next
 ----
 
-* The flip-flop goes onto a leaf net. This is done either at the tree stage, where the cause
-  lies, which means rebuilding the top from its tree (about 4 h), or by a scripted change in
-  the ECO stage (about 2 h 30 min with sign-off). After that the top's sign-off runs again.
+* ``make signoff`` at the commit with the hook's mend: the top from its tree stage, then its
+  sign-off (about 4 h 30 min).
 * The top's hold margin is +0.7 ps at FF on a return-port input, both in sign-off and in flat
   timing. The ECO stage aims at 10 ps of hold on the flow's constraints, and its transition
   buffers took the flow's own figure from 9.2 to 0.3 ps.

@@ -405,21 +405,34 @@ proc trim_trunk {} {
 }
 
 # Move each register or clock gate that the tree builder left more than 40 um
-# from its leaf buffer onto the nearest leaf buffer of the same tree, before
-# the balance measures the tree. A far register's clock pin sees a slow edge,
-# and a far gate's whole branch a late clock (a crossbar entry gate hung on a
-# leaf 180 um away clocked its 392 registers 20 ps late).
+# from the buffer that drives it onto the nearest leaf buffer of the same tree,
+# before the balance measures the tree. A far register's clock pin sees a slow
+# edge, and a far gate's whole branch a late clock (a crossbar entry gate hung
+# on a leaf 180 um away clocked its 392 registers 20 ps late). The tree builder
+# also hangs a register on a net above the leaves now and then (T24: one 60 um
+# from its driver on clknet_2_1__leaf_clk_regs, 84.9 ps at its clock pin at
+# TT), so those nets are searched too.
 set leaves [dict create]
+set branches [dict create]
 foreach net [$::block getNets] {
     set driver [$net getFirstOutput]
-    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] && $driver ne "NULL"} {
+    if {$driver eq "NULL"} {
+        continue
+    }
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
         dict lappend leaves $tree [list $net {*}[[$driver getInst] getLocation]]
+    } elseif {[regexp {^clknet_\d+_(?:\d+__leaf_)?(.+)$} [$net getName] -> tree]} {
+        dict lappend branches $tree [list $net {*}[[$driver getInst] getLocation]]
     }
 }
 set reach [expr {40 * $dbu}]
 set moved_sinks 0
 dict for {tree tree_leaves} $leaves {
-    foreach leaf $tree_leaves {
+    set tree_nets $tree_leaves
+    if {[dict exists $branches $tree]} {
+        lappend tree_nets {*}[dict get $branches $tree]
+    }
+    foreach leaf $tree_nets {
         lassign $leaf net leaf_x leaf_y
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]

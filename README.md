@@ -69,6 +69,10 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   spine predates DR-54. The picture shows T24.
 - Open on T24:
   - The clock pin above must move onto a leaf net, and the top's sign-off must run again.
+    The tree-stage hook that moves far sinks onto a near leaf now searches the nets above
+    the leaves too. In a scratch run of the tree stage on T24's placement, it moved that
+    flip-flop and nothing else beyond T24's moves. That flow has not been routed or signed
+    off. `make signoff` redoes the top from its tree stage.
   - The top's hold margin is +0.7 ps at FF on a return-port input (T22: +3.7 ps).
   - One mutant survives in the new RTL's draw and is not listed in tb/README.rst:
     `gru_top.sv:406 drain_done[1]` inverted. No bench run checks that no word follows the
