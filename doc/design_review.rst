@@ -547,7 +547,7 @@ failing case, the fix now in the specification, and the run that covers it. Benc
        every ``clk`` cycle, not only once a new drop has been counted.
      - ``+test=heads`` (one illegal beat in each of 64 successive ``clk`` cycles from the
        start of a ``CLEAR_ERRORS`` write), on the RTL and on both netlists (gatesim); both
-       pass in T24's sign-off
+       pass in T24's and T25's sign-off
    * - DR-55
      - ``make handoff`` wrote the slice's mode SDCs through the slice flow, whose
        ``config.mk`` sets ``SLICE_SDC_MODE`` to ``flow``, so the handed-off
@@ -557,4 +557,4 @@ failing case, the fix now in the specification, and the run that covers it. Benc
      - The hand-off run names the mode (``SLICE_SDC_MODE``), and
        ``scripts/check_handoff_sdc.py`` stops ``make handoff`` unless each level's func SDC
        holds both inputs at 0 and its shift SDC holds them at 1.
-     - ``make handoff`` in the full run; passes in the ``make signoff`` run of T24
+     - ``make handoff`` in the full run; passes in the ``make signoff`` runs of T24 and T25

@@ -2,14 +2,14 @@ Integration
 ===========
 
 ``gru_top`` is placed on the chip as a hard macro of 314.000 um x 364.920 um in ASAP7 (run
-T22). It holds the spine and four copies of the ``gru_slice`` partition, routes its signals on
+T25). It holds the spine and four copies of the ``gru_slice`` partition, routes its signals on
 M2 to M7 and carries its own power mesh on M8 and M9. The behaviour at the ports and in the
 registers is specified in ``interface.rst``.
 
-The slice of record is S15 and the top of record T22, both from the ``make signoff`` run of
-commit 0beddf4: S15 was built from RTL in that run's first start, and T22 is its top (T21's
-route) through the top's ECO stage of commit 92dd5b7. The records of these runs are in
-``runs/``.
+The slice of record is S16 and the top of record T25, both signed off in the ``make signoff``
+run of commit 9a2a8cc: S16 was built from RTL at commit 00243e2 with the slice inputs of
+that commit, and T25 is the top built again from its tree stage at 9a2a8cc. The records of
+these runs are runs/s16_t24_clear_race.rst and runs/t25_tree_far_sinks.rst.
 
 Hand-off views
 --------------
@@ -56,11 +56,9 @@ SPEF files carry it in their ``*DATE`` line, because each extraction writes it. 
 therefore change on every rebuild while the layout and the parasitics do not. The LEF, Liberty,
 netlist, SDC and insertion files carry no date and repeat byte for byte when the layout does.
 
-The hand-off set of record is the one that ``make handoff`` writes from the release run
-(``make signoff RELEASE=1`` at commit fcd0851, runs/release_1_0.rst) on S15 and T22. Its
-views are byte for byte those that the 0beddf4 run wrote, except the two GDS files: the flow
-merges each GDS again on every call, and the merge writes its date into the library and
-structure headers, so their checksums change from run to run while the layout does not.
+The hand-off set of record is the one that ``make handoff`` writes from the ``make signoff``
+run of commit 9a2a8cc on S16 and T25 (its ``handoff`` step). Release 1.0 handed off S15 and
+T22 instead (runs/release_1_0.rst), on the RTL before the drop counters' clear was moved.
 
 Ports and budgets
 -----------------
@@ -146,8 +144,8 @@ balance at the chip level:
 =============== ====== ============ ============ ============
 level           run    slow         typical      fast
 =============== ====== ============ ============ ============
-``gru_top``     T22    589.0 ps     445.0 ps     362.7 ps
-``gru_slice``   S15    299.9 ps     224.4 ps     181.9 ps
+``gru_top``     T25    565.8 ps     427.5 ps     348.5 ps
+``gru_slice``   S16    299.9 ps     224.4 ps     181.9 ps
 =============== ====== ============ ============ ============
 
 The slices' ``clk`` pins are fed by a branch of their own. They are taken off the clock net
@@ -165,9 +163,8 @@ either way, and ``make check-targets-top`` checks it. T17 reads +36.9 to +46.6 p
 +30.8 to +37.2 ps at FF and fails in all eight copies and corners. T21, routed, read -9.8 to
 -21.0 ps at SS, one copy 1.0 ps past the limit, so the top's ECO stage trims the copies'
 branches on the routed database (``flow/gru_top/eco_clock.tcl``: one BUFx12 of each south
-copy's branch from LVT to RVT). T22 reads -11.0 to -14.0 ps at SS and -1.3 to -5.4 ps at FF
-(release run at fcd0851, runs/release_1_0.rst; the check before fcd0851 read the fast
-corner's parasitics wrongly and gave -0.6 to +3.6 ps).
+copy's branch from LVT to RVT). T25 reads -5.1 to -13.6 ps at SS and +1.6 to -3.6 ps at FF,
+and its ECO stage swapped no buffer.
 
 Resets
 ------
@@ -203,16 +200,16 @@ Scan chains
 The unit has 41 scan chains of ``SDFH`` flip-flops, chain n from ``scan_in[n]`` to
 ``scan_out[n]``. Bits 8s+7:8s belong to slice tag s (tag 0 ``u_slice_sw``, 1 ``u_slice_nw``,
 2 ``u_slice_se``, 3 ``u_slice_ne``), bits 39:32 are the spine's own ``clk`` chains and bit 40
-is the ``pclk`` chain. Each slice chain runs through its slice (465 flip-flops in S15) and
+is the ``pclk`` chain. Each slice chain runs through its slice (465 flip-flops in S16) and
 continues through a tail of about 156 spine flip-flops, so that every ``clk`` chain comes
-out at one length. In T22 the 40 ``clk`` chains hold 620 to 621 flip-flops and the ``pclk``
+out at one length. In T25 the 40 ``clk`` chains hold 621 to 622 flip-flops and the ``pclk``
 chain 352. T17 has no tails, so its slice chains hold 465 and its spine chains
 1,244 to 1,245.
 
 ``scan_chains.rst`` lists every chain with its clock, the slice pin it passes, its length,
 its first and last flip-flop at the top and whether a bit arrives at ``scan_out`` inverted.
 ``make scan-map`` writes it from a top database, by default the final one. The current copy
-comes from T22's final database (the ``scan_map`` step of ``make signoff``). The command stops without writing where a chain is broken, for
+comes from T25's final database (the ``scan_map`` step of ``make signoff``). The command stops without writing where a chain is broken, for
 example where a slice chain has no tail, as in T17.
 
 =========== ======================================= =====================================
@@ -261,11 +258,11 @@ mW for the 16). At the top each slice draws the power of its own sign-off run.
 ========== ====== ==================== ==================== =======
 level      run    VDD                  VSS                  limit
 ========== ====== ==================== ==================== =======
-slice      S15    0.60% (4.18 mV)      0.44% (3.06 mV)      1%
-top        T22    0.65% (4.53 mV)      0.56% (3.91 mV)      2%
+slice      S16    0.60% (4.18 mV)      0.44% (3.06 mV)      1%
+top        T25    0.54% (3.77 mV)      0.58% (4.09 mV)      2%
 ========== ====== ==================== ==================== =======
 
-Together the worst rails of S15 and T22 come to 1.25% (``make check-ir-split``). Your
+Together the worst rails of S16 and T25 come to 1.18% (``make check-ir-split``). Your
 chip-level drop adds to these figures.
 
 Slice port budget
@@ -284,38 +281,38 @@ corners (``make flat-timing``). Before is T13's top with S10's slice, after is T
 S12's slice, and the last column is for the final run.
 
 =================== === ====== ====== ====== ====== =================
-port                dir setup  setup  hold   hold   T22 setup / hold
+port                dir setup  setup  hold   hold   T25 setup / hold
                         before after  before after
 =================== === ====== ====== ====== ====== =================
-beat_data           in  267.0  251.9  36.6   32.4   213.7 / 57.1
-beat_ready          out 510.2  530.2  133.1  124.9  517.7 / 101.0
-beat_valid          in  697.5  716.9  44.7   36.9   670.0 / 152.2
-control_clear_error in  699.3  711.9  160.5  120.2  590.4 / 97.7
-control_drain       in  665.9  693.9  164.9  114.7  631.4 / 168.5
-dense_in_data       in  226.9  88.8   -0.5   -4.0   107.2 / 18.5
-dense_in_valid      in  59.3   47.6   3.6    22.4   46.7 / 29.3
-dense_out_data      out 413.1  389.3  35.6   47.9   420.4 / 45.5
-dense_out_valid     out 429.0  532.7  145.5  91.7   563.5 / 89.6
-drain_credit        in  628.9  663.7  43.8   31.8   654.8 / 76.5
-drain_data          out 647.9  606.7  26.7   40.1   677.0 / 20.0
-drain_valid         out 514.6  533.9  52.6   45.1   527.6 / 29.1
-drain_word          out 636.6  649.4  40.3   31.1   770.6 / 24.6
-rst_n               in  594.8  606.4  74.5   71.4   783.6 / 69.9
-scan_in             in  6.8    12.2   67.6   47.4   4420.2 / 59.6
-scan_out            out 31.8   6.9    100.8  125.9  855.6 / 9.5
+beat_data           in  267.0  251.9  36.6   32.4   26.0 / 53.2
+beat_ready          out 510.2  530.2  133.1  124.9  585.6 / 59.3
+beat_valid          in  697.5  716.9  44.7   36.9   654.4 / 166.5
+control_clear_error in  699.3  711.9  160.5  120.2  587.2 / 97.3
+control_drain       in  665.9  693.9  164.9  114.7  610.1 / 92.5
+dense_in_data       in  226.9  88.8   -0.5   -4.0   109.3 / 16.2
+dense_in_valid      in  59.3   47.6   3.6    22.4   48.7 / 26.9
+dense_out_data      out 413.1  389.3  35.6   47.9   412.4 / 44.9
+dense_out_valid     out 429.0  532.7  145.5  91.7   555.5 / 89.1
+drain_credit        in  628.9  663.7  43.8   31.8   644.9 / 76.1
+drain_data          out 647.9  606.7  26.7   40.1   661.3 / 21.7
+drain_valid         out 514.6  533.9  52.6   45.1   609.3 / 17.8
+drain_word          out 636.6  649.4  40.3   31.1   731.0 / 25.9
+rst_n               in  594.8  606.4  74.5   71.4   727.2 / 82.7
+scan_in             in  6.8    12.2   67.6   47.4   4276.1 / 75.5
+scan_out            out 31.8   6.9    100.8  125.9  807.7 / 12.8
 status_busy         out                             no timed path
-status_drain_done   out 767.2  779.8  51.7   47.7   864.1 / 17.0
-status_drop         out 830.2  854.1  82.7   72.9   891.7 / 39.4
-status_error        out 834.3  852.8  60.2   52.7   993.1 / 15.2
-status_ready        out 741.3  749.4  60.9   59.6   781.5 / 61.2
+status_drain_done   out 767.2  779.8  51.7   47.7   854.1 / 20.8
+status_drop         out 830.2  854.1  82.7   72.9   862.3 / 30.4
+status_error        out 834.3  852.8  60.2   52.7   897.8 / 14.5
+status_ready        out 741.3  749.4  60.9   59.6   847.4 / 25.7
 =================== === ====== ====== ====== ====== =================
 
-``status_busy`` is left open at the top and has no timed path. The scan ports' setup in the
-T22 column comes from mode ``shift`` alone, since the ``func`` constraints now cut it. The revision did not cure the
+``status_busy`` is left open at the top and has no timed path. The revision did not cure the
 dense inputs' hold. With S12 they read -4.0 ps flat, because the slice's own hold buffers on
-that input were matched by a late clock leaf at its dense stage. Flat timing of T22 with S15
-passes in every mode and corner (setup +19.5 ps at SS in mode ``func``, inside the slices'
-bank 1 adders; hold +3.7 ps at FF on a scan hop in the crossbar).
+that input were matched by a late clock leaf at its dense stage. Flat timing of T25 with S16
+passes in every mode and corner (setup +11.6 ps at SS and hold +7.0 ps at FF, both in mode
+``func``). ``beat_data`` has the least setup slack of the slice inputs, 26.0 ps (T22: 213.7
+ps).
 
 Estimates
 ---------
@@ -325,16 +322,15 @@ model is typical only. These figures rest on it and are estimates:
 
 - The slack of every path that starts or ends at a macro, at every corner. Such paths are
   timed with a 10% derate on the macro (218 ps clock to output, 240 ps derated).
-- The power figures (slice 28.58 mW at TT in S15, unit 122.99 mW in T22) and every IR drop
+- The power figures (slice 28.58 mW at TT in S16, unit 121.59 mW in T25) and every IR drop
   above, which take 3 mW for each macro.
 
 What is not signed off
 ----------------------
 
-Both levels are signed off: S15 and T22 read SIGNOFF PASS in the ``make signoff`` run of
-commit 0beddf4, and again under the release bars (``--release``) in the release run at commit
-fcd0851, where every check of the project's own passed too. Release 1.0 is marked in the
-README. Open items, none of them a miss:
+Both levels are signed off: S16 and T25 read SIGNOFF PASS in the ``make signoff`` run of
+commit 9a2a8cc, where every check of the project's own passed too. No release run has been
+made on them. Open items, none of them a miss:
 
-- T22's hold slack is +3.7 ps at FF, on a scan hop among the crossbar entries whose wires the
-  transition buffers' route moved (T21: +8.5 ps).
+- T25's setup slack is +11.6 ps at SS, on a path of the return crossbar from a port's count
+  register to an entry, and its hold slack +7.0 ps at FF, on a return-port input.

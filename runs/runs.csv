@@ -40,5 +40,6 @@ T21,gru_top,98c20d5 (make signoff; synthesis to tree from 3d57a91; checked at cb
 T22,gru_top,"0beddf4 (make signoff; T21's route through the ECO stage of 92dd5b7: slice clock trim, 81 transition buffers)","GDS and sign-off, SIGNOFF PASS","+42.3 (sign-off func SS)",0.0,+3.7 (sign-off FF),"10 gcells, 13 tracks over (T21's route)","0 (router; sign-off DRC passes)",,runs/s15_t21_clean_rebuild.rst
 H1a-H1d,gru_top,"66db7fd with trial tree-stage hooks, on T22's placement (scratch; S15's views)","clock tree (trial): hold buffers 3,506 to 2,085 (T22: 8,589)",,,,,,,runs/t23_top_closing_causes.rst
 T23,gru_top,"66db7fd with the flow changes of the next commit, placement to global route (scratch; S15's views)","detailed route (trial, no ECO stage): no global route overflow, 1,871 tree-stage hold cells; routed 847 hold endpoints under 10 ps at FF, 13 pins over the transition limit at SS (own extraction)",+35.1 (flow constraints),,-10.0 (FF),0,0 (router round 7),,runs/t23_top_closing_causes.rst
-S16,gru_slice,"00243e2 (make slice-views; slice inputs equal to 98d619b), signed off in the make signoff runs of 98d619b and 894cb28","GDS and sign-off, SIGNOFF PASS",+19.5 (sign-off func SS),0,+6.1 (sign-off FF),0,0 (router round 6),4524,runs/s16_t24_clear_race.rst
+S16,gru_slice,"00243e2 (make slice-views; slice inputs equal to 98d619b), signed off in the make signoff runs of 98d619b, 894cb28 and 9a2a8cc","GDS and sign-off, SIGNOFF PASS",+19.5 (sign-off func SS),0,+6.1 (sign-off FF),0,0 (router round 6),4524,runs/s16_t24_clear_race.rst
 T24,gru_top,98d619b (make signoff through detailed route); ECO stage and sign-off at 894cb28 (make signoff in the same build folder),"GDS and sign-off, SIGNOFF FAIL: one clock pin at 84.9 ps transition at TT (limit 60); every other item and own check passes",+29.1 (sign-off func SS),0.0,+0.7 (sign-off FF),0,0 (router; sign-off DRC passes),,runs/s16_t24_clear_race.rst
+T25,gru_top,"9a2a8cc (make signoff from the tree stage, in the build folder of S16 and T24)","GDS and sign-off, SIGNOFF PASS",+11.6 (sign-off func SS),0.0,+7.0 (sign-off FF),0,0 (router; sign-off DRC passes),,runs/t25_tree_far_sinks.rst

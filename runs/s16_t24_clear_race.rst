@@ -217,6 +217,10 @@ the top from its tree stage.
 Next
 ----
 
+The top was built again from its tree stage as T25 (runs/t25_tree_far_sinks.rst), which
+also explains the difference in the hold repair's buffer count above. The items below are
+as written after T24.
+
 * ``make signoff`` at the commit with the hook's mend: the top from its tree stage, then its
   sign-off (about 4 h 30 min).
 * The top's hold margin is +0.7 ps at FF on a return-port input, both in sign-off and in flat

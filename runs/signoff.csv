@@ -12,16 +12,16 @@ gru_slice,synth_cells,31359
 gru_slice,timed_endpoints,16802
 gru_slice,wire_length_um,246616
 gru_top,bench_products_per_cycle,8
-gru_top,cell_area_um2,6456.59
+gru_top,cell_area_um2,6456.29
 gru_top,core_area_um2,111789
 gru_top,die_area_um2,114585
 gru_top,excepted_endpoints,2312
 gru_top,exceptions,19
-gru_top,hold_slack_ns,0.000737
+gru_top,hold_slack_ns,0.006979
 gru_top,max_delays_ns,16.25
 gru_top,period_ns,1.25
-gru_top,power_mw,121.602
-gru_top,setup_slack_ns,0.02908
+gru_top,power_mw,121.594
+gru_top,setup_slack_ns,0.011641
 gru_top,synth_cells,26061
 gru_top,timed_endpoints,48018
-gru_top,wire_length_um,592719
+gru_top,wire_length_um,592809

@@ -8,80 +8,75 @@ FP32, adds the products of equal rows within the beat, and accumulates the row s
 writeback port. The design is built in ASAP7 at 800 MHz with OpenROAD-flow-scripts, as four
 placed copies of one slice partition (`gru_slice`) around a spine (`gru_top`).
 
-![gru_top routed, run T24](doc/images/gru_top_routed.png)
+![gru_top routed, run T25](doc/images/gru_top_routed.png)
 
-*`gru_top` routed (run T24, the final database of the `make signoff` run of commit 894cb28,
-not signed off): four slice copies, R0 in the west column and MY in the east, the spine up the
+*`gru_top` routed (run T25, the final database of the `make signoff` run of commit 9a2a8cc,
+signed off): four slice copies, R0 in the west column and MY in the east, the spine up the
 middle, return ports on the south edge and writeback on the north.*
 
 ## Targets
 
-Figures come from the release run, `make signoff RELEASE=1` at commit fcd0851 in a clean
-clone (runs/release_1_0.rst), on the layouts of the `make signoff` run of commit 0beddf4:
-S15 is the slice and T22 the top (T21's route with the top's ECO stage of commit 92dd5b7).
-runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how they were built.
+Figures come from the `make signoff` run of commit 9a2a8cc (runs/t25_tree_far_sinks.rst), in
+which both levels read SIGNOFF PASS and every own check passed: S16 is the slice (built at
+commit 00243e2, runs/s16_t24_clear_race.rst) and T25 the top, built again from its tree
+stage in that run. This is not a release run; release 1.0's figures are in
+runs/release_1_0.rst. runs/runs.csv gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 800 MHz, slice (sign-off) | slack >= 0 | +19.5 ps | S15 |
-| hold, slice (sign-off, every corner) | slack >= 0 | +6.1 ps at FF | S15 |
-| setup at SS, top (sign-off) | slack >= 0 | +42.3 ps | T22 |
-| hold, top (sign-off, every corner) | slack >= 0 | +3.7 ps at FF | T22 |
-| flat timing, both levels, every mode and corner | no miss | passes (func SS setup +19.5 ps, func FF hold +3.7 ps) | T22 with S15 |
-| slice clock offset from the spine | 20 ps SS, 15 ps FF | -11.0 to -14.0 ps SS, -1.3 to -5.4 ps FF | T22 |
-| transition | 320 ps | no pin over at either level | S15, T22 |
-| scan chains, longest `clk` chain | within 1% of the mean | 621 against a mean of 621.0 (T17: 1,245) | T22 |
-| scan shift through every chain | every chain | slice 8 of 8, top 41 of 41 | S15, T22 |
+| setup at SS, 800 MHz, slice (sign-off) | slack >= 0 | +19.5 ps | S16 |
+| hold, slice (sign-off, every corner) | slack >= 0 | +6.1 ps at FF | S16 |
+| setup at SS, top (sign-off) | slack >= 0 | +11.6 ps | T25 |
+| hold, top (sign-off, every corner) | slack >= 0 | +7.0 ps at FF | T25 |
+| flat timing, both levels, every mode and corner | no miss | passes (func SS setup +11.6 ps, func FF hold +7.0 ps) | T25 with S16 |
+| slice clock offset from the spine | 20 ps SS, 15 ps FF | -5.1 to -13.6 ps SS, +1.6 to -3.6 ps FF | T25 |
+| transition | 320 ps | no pin over at either level | S16, T25 |
+| scan chains, longest `clk` chain | within 1% of the mean | 622 against a mean of 621.1 (T17: 1,245) | T25 |
+| scan shift through every chain | every chain | slice 8 of 8, top 41 of 41 | S16, T25 |
 | throughput, sustained workload | 8 products per cycle | 8.00 | bench `+test=workload` |
 | latency, return port to slice port | 4 cycles | 3 | `make latency-check` |
 | latency, slice port to committed sum | 15 cycles | 14 | `make latency-check` |
-| cells | about 120,000 (slice 26,000, spine 16,000) | slice 31,359 and spine 26,022 at synthesis (unit 151,458), slice 35,821 placed | S15, T22 |
-| die area | slice 18,201 um2, top 114,585 um2 | 18,200.7 um2, 114,584.9 um2 | S15, T22 |
-| slice starting utilization | 54% | 54.1% | S15 |
-| channels between slices | at most 12 um | 10.596 um | T22 |
-| SLVT share | at most 35% | slice 22.7%, top 0.0% | S15, T22 |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.60%, top 0.65%, together 1.25% | S15, T22 |
-| port register skew, slice | 62.5 ps | 52.9 ps | S15 |
-| clock pin slew at TT | 60 ps | slice 29.1 ps, top 36.3 ps | S15, T22 |
-| power at TT, workload | (reported) | slice 28.58 mW, unit 122.99 mW | S15, T22 |
-| DRC, LVS, routing, equivalence | clean | clean at both levels | S15, T22 |
+| cells | about 120,000 (slice 26,000, spine 16,000) | slice 31,359 and spine 26,061 at synthesis (unit 151,497), slice 35,821 placed | S16, T25 |
+| die area | slice 18,201 um2, top 114,585 um2 | 18,200.7 um2, 114,584.9 um2 | S16, T25 |
+| slice starting utilization | 54% | 54.1% | S16 |
+| channels between slices | at most 12 um | 10.596 um | T25 |
+| SLVT share | at most 35% | slice 22.7%, top 0.0% | S16, T25 |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.60%, top 0.58%, together 1.18% | S16, T25 |
+| port register skew, slice | 62.5 ps | 52.9 ps | S16 |
+| clock pin slew at TT | 60 ps | slice 29.1 ps, top 30.4 ps | S16, T25 |
+| power at TT, workload | (reported) | slice 28.58 mW, unit 121.59 mW | S16, T25 |
+| DRC, LVS, routing, equivalence | clean | clean at both levels | S16, T25 |
 | unknown control outputs after reset | none | none at either level | `make xcheck` |
 
 ## Status
 
-- **The RTL has changed since release 1.0, and the new top is not signed off: one clock pin
-  of T24 misses the transition limit.** The drop counters now take `CLEAR_ERRORS` with the
-  slices' error flags, and the snapshot's error flags lag as much as the counts (DR-54).
-  `make handoff` writes the slice's func SDC in mode func and checks both levels' mode SDCs
-  (DR-55). The `make signoff` run of commit 894cb28 (runs/s16_t24_clear_race.rst) built both
-  levels on this RTL:
-  - The slice, S16, reads SIGNOFF PASS, with every figure equal to S15's.
-  - The top, T24, reads SIGNOFF FAIL on `clocks` alone. The clock pin of
-    `u_return_xbar.g_slice[1].presented` switches in 84.9 ps at TT, against a limit of
-    60 ps, because the tree stage hung that flip-flop on a second-level tree net. The
-    other 28 items pass: setup +29.1 ps at SS and hold +0.7 ps at FF, DRC and LVS, and the
-    `heads` run at gate level.
-  - Every own check passes: flat timing, the slice clock offsets, 41 of 41 scan chains,
-    the IR split at 1.18%, and xcheck and latency.
-  - `make handoff` writes a slice func SDC that holds `test_mode` and `scan_en` at 0.
-
-  The table above still gives release 1.0's figures (S15 and T22), which are signed off. Its
-  spine predates DR-54. The picture shows T24.
-- Open on T24:
-  - The clock pin above must move onto a leaf net, and the top's sign-off must run again.
-    The tree-stage hook that moves far sinks onto a near leaf now searches the nets above
-    the leaves too. In a scratch run of the tree stage on T24's placement, it moved that
-    flip-flop and nothing else beyond T24's moves. That flow has not been routed or signed
-    off. `make signoff` redoes the top from its tree stage.
-  - The top's hold margin is +0.7 ps at FF on a return-port input (T22: +3.7 ps).
-  - One mutant survives in the new RTL's draw and is not listed in tb/README.rst:
+- **Both levels of the current RTL are signed off.** In the `make signoff` run of commit
+  9a2a8cc the slice, S16, and the top, T25, read SIGNOFF PASS (28 and 29 checks), every own
+  check passed (flat timing, the slice clock offsets, 41 of 41 scan chains, scan_func,
+  xcheck, latency and the IR split at 1.18%), and `make handoff` passed.
+  - The drop counters take `CLEAR_ERRORS` with the slices' error flags, and the snapshot's
+    error flags lag as much as the counts (DR-54). The locked top bench's `heads` run
+    passes at RTL and at gate level on T25's netlists.
+  - `make handoff` writes the slice's func SDC in mode func, which holds `test_mode` and
+    `scan_en` at 0, and checks both levels' mode SDCs (DR-55).
+  - The top's tree stage moves a register or clock gate that hangs more than 40 um from its
+    driver onto a near leaf, on the leaf nets and on the nets above them. T24 missed the
+    clock pin transition limit at one flip-flop that hung on a second-level net (84.9 ps at
+    TT); T25's worst clock pin reads 30.4 ps (runs/s16_t24_clear_race.rst,
+    runs/t25_tree_far_sinks.rst).
+  - The top's ECO stage names the pins where the router found no access in T24 (DRT-1231),
+    so that their nets lose their wires before the first route. A route that stops, or that
+    leaves violations in its report, ends the stage with no retry in the same session. In
+    T25 both of the stage's routes ended clean (690 to 0 and 248 to 0 violations).
+- Open on T25:
+  - The top's setup margin is +11.6 ps at SS (T24: +29.1 ps, release 1.0: +42.3 ps), on a
+    return crossbar path from a port count register to an entry. Its hold margin is +7.0 ps
+    at FF on a return-port input (release 1.0: +3.7 ps).
+  - One mutant survives in the current RTL's draw and is not listed in tb/README.rst:
     `gru_top.sv:406 drain_done[1]` inverted. No bench run checks that no word follows the
-    end of a drain.
-- Since T24, the top's ECO stage names the two pins where the router found no access in
-  T24 (DRT-1231), so that their nets lose their wires before the first route. A route that
-  stops now ends the stage with no retry in the same session. Such a retry had left the
-  router at 690 violations, and the stage had gone on. A route that leaves violations also
-  ends the stage.
+    end of a drain; the bench is locked, so no test was added.
+  - S16, T25 and these figures are not a release. No release run (`make signoff RELEASE=1`
+    in a clean clone) has been made on them.
 - **Release 1.0 is commit 4d04135** (tag `v1.0`). Its layouts and figures are those of the
   release run at fcd0851, which differs from it only in documents and in the hand-off
   manifest's wording; `make handoff` at 4d04135 wrote the views (runs/release_1_0.rst).
@@ -89,22 +84,22 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   build folder, `signoff run --release` read SIGNOFF PASS at both levels (slice 28 checks,
   top 29, each figure matching the committed record), every own check passed, and
   `make signoff: PASS`. Nothing was rebuilt: every stage was up to date.
-- Signed off in release 1.0: both levels, every target in the table above. `signoff/pending`
-  is empty.
+- Signed off in release 1.0: both levels (S15 and T22), every target in its record, on the
+  RTL before DR-54. `signoff/pending` is empty.
 - The release run's `lock` check found no locked limits beside the clone to compare with
   (N/A); `signoff lock` in the working checkout at the same commit reads LOCK PASS. A clone
   into which the locked limits are copied compares them in the run itself.
 - **Not yet released: the top's flow as it stands.** Since release 1.0 the top's flow fixes
   its hold buffers, its congestion and its transition at their causes (runs/t23_top_closing_causes.rst,
-  DR-47 to DR-49). T24 is its first run through to sign-off. Its tree stage inserted 917
-  hold cells (T22: 8,589), and global routing ended with no overflow. The router was clean
-  after 14 rounds, and the ECO stage added 199 hold buffers and 12 transition buffers
-  (runs/s16_t24_clear_race.rst).
+  DR-47 to DR-49). In T25 its tree stage left 2,018 hold cells in the database, global
+  routing ended with no overflow, the router was clean after 10 rounds, and the ECO stage
+  added 147 hold buffers and 13 transition buffers (runs/t25_tree_far_sinks.rst). The
+  hold repair's closing message counts its last pass only, so the tree-stage counts that
+  earlier records quote from it (T24: 917, T22: 8,589) are not totals.
 - Open: the slice clock balance still aims at constants from an earlier routed top and is
-  trimmed after the route (DR-50); the top's hold margin in release 1.0 is +3.7 ps at FF (a
-  scan hop in the crossbar); SRAM figures rest on the typical-only SRAM model
+  trimmed after the route (DR-50); SRAM figures rest on the typical-only SRAM model
   (doc/integration.rst).
-- The spine synthesizes to 26,022 cells against the 16,000 planned, and the unit to about
+- The spine synthesizes to 26,061 cells against the 16,000 planned, and the unit to about
   151,000 against 120,000. The sizing parameter `BANKS` sizes the slice alone, so nothing
   tunes the spine's count.
 - A one-piece run of commit 66db7fd from an empty build folder with an empty HOME (`make
@@ -115,7 +110,7 @@ runs/runs.csv gives each run's commit and runs/s15_t21_clean_rebuild.rst how the
   `make handoff` wrote views whose LEF, Liberty, netlists, SDC and insertion files equal
   release 1.0's manifest byte for byte.
 - The slice port budget was revised once, from T13's flat timing; doc/integration.rst tables
-  each port's worst slack over the four copies before, after and in T22.
+  each port's worst slack over the four copies before, after and in T25.
 - Mutant survivors and the one uncovered top branch are listed with their reasons in
   tb/README.rst.
 - In mode `shift`, OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is held
