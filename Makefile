@@ -5,9 +5,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test ci model-test bench bench-slice bench-top slice-early check-floorplan-slice \
-	top-synth-ci check-floorplan-top top-early-ci check-floorplan-slice-final \
-	check-floorplan-top-final handoff signoff picture clean
+.PHONY: all test ci model-test bench bench-slice bench-top bench-snapshot faults-top \
+	slice-early check-floorplan-slice top-synth-ci check-floorplan-top top-early-ci \
+	check-floorplan-slice-final check-floorplan-top-final handoff signoff picture clean
 
 all: test
 
@@ -32,7 +32,15 @@ bench-slice:
 bench-top:
 	$(SIGNOFF) run signoff/gru_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/gru_top.bench
 
-test: model-test bench
+# The snapshot bench of gru_top on its own (also an extra bench of the top's mutants and coverage)
+bench-snapshot:
+	bash scripts/snapshot_bench.sh
+
+# The top's planted faults, each against the test that must catch it
+faults-top:
+	$(SIGNOFF) run signoff/gru_top.toml --only faults -j $(SIGNOFF_JOBS) --out build/signoff/gru_top.faults
+
+test: model-test bench bench-snapshot
 
 # Early sign-off of the globally placed slice
 SLICE_GPL_ODB = build/gru_slice/results/asap7/gru_slice/base/3_3_place_gp.odb

@@ -19,13 +19,15 @@ step() {
     return 1
 }
 
-# Bench lanes: the slice bench with mutants and coverage and the four-state
-# and latency checks beside the model tests and the top bench, three jobs each
+# Bench lanes: the slice bench with mutants and coverage, the four-state and
+# latency checks and the top's snapshot bench beside the model tests and the
+# top bench, three jobs each
 slice_bench_lane() {
     local status=0
     step bench_slice make bench-slice SIGNOFF_JOBS=3 || status=1
     step xcheck make xcheck || status=1
     step latency make latency-check || status=1
+    step bench_snapshot make bench-snapshot || status=1
     return $status
 }
 
@@ -85,8 +87,12 @@ cat build/ci/top_bench_lane.out
 wait $flow_pid || status=1
 cat build/ci/flow_lane.out
 
+# The planted faults last, since their check copies the build folder that the lanes write
+step faults_top make faults-top SIGNOFF_JOBS=4 > build/ci/faults_lane.out 2>&1 || status=1
+cat build/ci/faults_lane.out
+
 # Count the steps
-outputs="build/ci/slice_bench_lane.out build/ci/top_bench_lane.out build/ci/flow_lane.out"
+outputs="build/ci/slice_bench_lane.out build/ci/top_bench_lane.out build/ci/flow_lane.out build/ci/faults_lane.out"
 passed=$(cat $outputs | grep -c "^ci: .* passed ")
 failed=$(cat $outputs | grep -c "^ci: .* FAILED ")
 if [ "$status" -ne 0 ]; then

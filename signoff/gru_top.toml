@@ -27,6 +27,21 @@ lef = "build/gru_slice/views/gru_slice.lef"
 gds = "build/gru_slice/views/gru_slice.gds"
 lib = { slow = "build/gru_slice/views/gru_slice_slow.lib", typical = "build/gru_slice/views/gru_slice_typical.lib", fast = "build/gru_slice/views/gru_slice_fast.lib" }
 
+# The snapshot bench: counter fields and STATUS.ERROR around a reset of either domain
+[[extra_bench]]
+top = "gru_top_snapshot_tb"
+files = ["tests/gru_top_snapshot_tb.sv"]
+plusargs = ["+test=core_reset", "+test=apb_reset"]
+timescale = "1ns/1ps"
+
+# The snapshot bench must see a snapshot-present flag that is set while no snapshot arrives:
+# after a reset it would show the snapshot from before the reset
+[[fault]]
+name = "snapshot_present_inverted"
+patch = "tests/faults/snapshot_present_inverted.patch"
+command = "make bench-snapshot"
+says = "snapshot bench FAIL"
+
 [[coverage.exclude]]
 module = "gru_drain_engine"
 text = ["default: begin"]

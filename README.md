@@ -74,9 +74,26 @@ runs/release_1_0.rst. runs/runs.csv gives each run's commit.
     at FF on a return-port input (release 1.0: +3.7 ps).
   - One mutant survives in the current RTL's draw and is not listed in tb/README.rst:
     `gru_top.sv:406 drain_done[1]` inverted. No bench run checks that no word follows the
-    end of a drain; the bench is locked, so no test was added.
+    end of a drain, and no test has been added for it.
   - S16, T25 and these figures are not a release. No release run (`make signoff RELEASE=1`
     in a clean clone) has been made on them.
+- **The snapshot bench** (tests/gru_top_snapshot_tb.sv, described in tests/README.rst)
+  checks the counter fields and `STATUS.ERROR` around a reset of either domain: 0 from the
+  reset until the first snapshot after it, and never a snapshot older than seven `pclk`
+  cycles. It is an extra bench of the top's mutants and coverage checks, and `make
+  bench-snapshot` runs it on its own. The top's faults check plants an inverted
+  snapshot-present condition in `gru_apb_regs` (line 182), on which every run of the top
+  bench in tb/ passes, and requires the snapshot bench to fail on it; it fails in 9 of 24
+  `core_reset` rounds and all 16 `apb_reset` rounds. With the bench added, `make bench-top`
+  passes (mutants 90% over all modules and 90% in control logic, the same five survivors as
+  without it) and `make faults-top` passes. The RTL and layouts are unchanged, but the top's
+  whole sign-off has not been run since the bench and the fault entered
+  signoff/gru_top.toml, so T25's 29 checks do not include `faults`.
+- Open: started from all ones, or from some random values, the RTL's assertions in
+  `gru_return_xbar` (`fast_path_latency`, `output_overflow`) fail at the first `clk` edges,
+  before the reset synchronizer has acted, in both top benches. Sign-off runs the RTL benches
+  from zeros and the netlists, which carry no assertions, from random starts, so no check sees
+  it.
 - **Release 1.0 is commit 4d04135** (tag `v1.0`). Its layouts and figures are those of the
   release run at fcd0851, which differs from it only in documents and in the hand-off
   manifest's wording; `make handoff` at 4d04135 wrote the views (runs/release_1_0.rst).
@@ -125,7 +142,9 @@ Icarus Verilog 13 and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, both benches with mutants and coverage, the four-state and latency checks, the slice through global placement with its floorplan and scan check and `signoff run --early`, and the top synthesized on trial slice views with `signoff run --early` on its netlist |
+| `make ci` | the test command of CI: model tests, both benches with mutants and coverage, the top's snapshot bench, the four-state and latency checks, the slice through global placement with its floorplan and scan check and `signoff run --early`, the top synthesized on trial slice views with `signoff run --early` on its netlist, and last the top's planted faults |
+| `make bench-snapshot` | the top's snapshot bench on the RTL (scripts/snapshot_bench.sh) |
+| `make faults-top` | `signoff run --only faults` on the top: each planted fault in tests/faults/ against the test that must catch it |
 | `make signoff` | both levels from RTL to GDS, `signoff run --record` on each, and every own check (scripts/signoff.sh); results and each step's wall time in build/signoff_steps |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make picture` | the layout pictures in doc/images |
@@ -174,5 +193,5 @@ in flow/, and the top-level GDS comes out at build/gru_top/results/asap7/gru_top
 | flow/ | ORFS settings and Tcl hooks by level, and shared scan and ECO scripts |
 | designs/, signoff/ | design descriptions and sign-off configurations, with the locked limits |
 | scripts/ | own checks and the sign-off driver |
-| tests/cases/ | test inputs written by the project (FP32 vectors from model/gen_vectors.py) |
+| tests/ | the snapshot bench of the top and its planted fault (tests/README.rst), and in tests/cases/ test inputs written by the project (FP32 vectors from model/gen_vectors.py) |
 | runs/ | the run table and run records |
