@@ -173,11 +173,11 @@ its note is built again.
 `make handoff` names in build/handoff/MANIFEST.txt the commit and the run that built the
 layouts.
 
-CI (`.ci/run`) took 900 s (15 min) in a clean clone of commit fcd0851 with an empty HOME on
-this machine, alone on it, and passed 10 of 10 steps; it passed in 1,071 s at the landing
-of commit 620d743. The aim is 20 minutes. The slice's global placement (9 min 15 s), then
-the top's synthesis on trial views and its early sign-off (5 min 45 s) set the time; the
-top's bench (12 min 29 s) runs beside them.
+CI (`.ci/run`) took 846 s (14 min 6 s) in a clean clone of commit deeca76 with an empty HOME
+on this machine, alone on it, and passed 12 of 12 steps. The aim is 20 minutes. The slice's
+global placement (8 min 7 s), then the top's synthesis on trial views and its early sign-off
+(5 min 37 s) set the time, and the top's planted faults (23 s) close it; the top's bench
+(12 min 14 s) runs beside them.
 
 The RTL is in rtl/, the slice port budget in constraints/gru_slice_func.sdc, the flow scripts
 in flow/, and the top-level GDS comes out at build/gru_top/results/asap7/gru_top/base/6_final.gds
